@@ -8,3 +8,11 @@ synthesize = $(GATESYN) tools/synth.tcl > $(1) 2>&1
 # source the hook for options of the router's own
 LAYOUT_HOOK = tools/layout_hook.tcl
 layout = LAYOUT_HOOK=$(LAYOUT_HOOK) $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
+# four-state simulation, compiled and run at once:
+# $(call simulate,file list,top,log,options)
+POPPY ?= poppy
+simulate = $(POPPY) sim -f $(1) --top $(2) $(4) > $(3) 2>&1
+
+# routed netlists run on the kit's cell models, without their timing
+GATE_SIM_OPTIONS = -nospecify
