@@ -276,3 +276,6 @@ clean:
 
 FORCE:
 -include ci.mk
+
+# the project's own checks of what the sign-off command does not measure
+include $(sort $(wildcard checks/*.mk))
