@@ -16,11 +16,11 @@ ci:
 	done; \
 	echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# lock, design description and bench on every level, mutants on the top
+# lock, design description, bench and coverage on every level, mutants on the top
 ci-bench:
-	signoff run -j $(THREADS) signoff/lec_lane.toml --only lock,design,bench --out $(CI_DIR)/lec_lane_bench
-	signoff run -j $(THREADS) signoff/lec_density.toml --only lock,design,bench --out $(CI_DIR)/lec_density_bench
-	signoff run -j $(THREADS) signoff/lec_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/lec_top_bench
+	signoff run -j $(THREADS) signoff/lec_lane.toml --only lock,design,bench,coverage --out $(CI_DIR)/lec_lane_bench
+	signoff run -j $(THREADS) signoff/lec_density.toml --only lock,design,bench,coverage --out $(CI_DIR)/lec_density_bench
+	signoff run -j $(THREADS) signoff/lec_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lec_top_bench
 
 ci-flow: check-flow-lec_lane check-flow-bad
 
