@@ -16,3 +16,6 @@ simulate = $(POPPY) sim -f $(1) --top $(2) $(4) > $(3) 2>&1
 
 # routed netlists run on the kit's cell models, without their timing
 GATE_SIM_OPTIONS = -nospecify
+
+# thread caps of a simulation run
+SIM_THREAD_OPTIONS = --threads $(THREADS) --build-threads $(THREADS)
