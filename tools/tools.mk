@@ -19,3 +19,6 @@ GATE_SIM_OPTIONS = -nospecify
 
 # thread caps of a simulation run
 SIM_THREAD_OPTIONS = --threads $(THREADS) --build-threads $(THREADS)
+
+# time unit of sources that set none
+SIM_DEFAULT_TIMESCALE = --timescale 1ns/1ps
