@@ -1,0 +1,37 @@
+TARGETS_REPORTS = $(BUILD)/checks/targets
+TARGETS_BAD = $(BUILD)/checks/targets_bad
+TARGETS_TOP = $(filter-out $(PARTITIONS),$(LEVELS))
+target_check = $(PYTHON_EXE) -B checks/targets/$(1).py --build $(2) --top $(TARGETS_TOP) --partitions "$(PARTITIONS)"
+slvt_check = $(call target_check,slvt,$(1)) --macros "$(MACROS)" --report $(2)
+outline_check = $(call target_check,outline,$(1)) --flow flow --report $(2) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)
+
+.PHONY: check-targets check-slvt check-outline check-targets-bad
+
+# both checks run even when the first fails
+check-targets:
+	@status=0; \
+	$(MAKE) --no-print-directory check-slvt || status=1; \
+	$(MAKE) --no-print-directory check-outline || status=1; \
+	exit $$status
+
+# threshold flavours of the routed netlists and DEFs, each lane counted as placed
+check-slvt:
+	$(call slvt_check,$(BUILD),$(TARGETS_REPORTS)/slvt.txt)
+
+# die ratio of the top, partition utilization before placement, channels at the top
+check-outline:
+	$(call outline_check,$(BUILD),$(TARGETS_REPORTS)/outline.txt)
+
+# both checks on spoiled copies: SLVT cells renamed into the lane, and a stretched
+# die, a moved lane and a lane that lost half its cells
+check-targets-bad:
+	@mkdir -p $(TARGETS_BAD)
+	$(PYTHON_EXE) -B checks/targets/spoil.py slvt $(BUILD) $(TARGETS_BAD)/slvt
+	@if $(call slvt_check,$(TARGETS_BAD)/slvt,$(TARGETS_BAD)/slvt.txt) > $(TARGETS_BAD)/slvt.log 2>&1; then \
+	  echo "check-targets-bad: the spoiled netlist passed"; exit 1; fi
+	@$(PYTHON_EXE) -B checks/targets/spoil.py --expect slvt $(TARGETS_BAD)/slvt.txt
+	$(PYTHON_EXE) -B checks/targets/spoil.py outline $(BUILD) $(TARGETS_BAD)/outline
+	@if $(call outline_check,$(TARGETS_BAD)/outline,$(TARGETS_BAD)/outline.txt) > $(TARGETS_BAD)/outline.log 2>&1; then \
+	  echo "check-targets-bad: the spoiled floorplan passed"; exit 1; fi
+	@$(PYTHON_EXE) -B checks/targets/spoil.py --expect outline $(TARGETS_BAD)/outline.txt
+	@grep -h '^FAIL' $(TARGETS_BAD)/slvt.txt $(TARGETS_BAD)/outline.txt | sed 's/^/check-targets-bad: /'
