@@ -1,0 +1,51 @@
+FLAT_DIR = $(BUILD)/checks/flat_timing
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+
+# the sign-off runs' netlists and parasitics, or with FLAT_INPUTS=flow the
+# flow's own final.v and final.spef
+FLAT_INPUTS ?= signoff
+LANES = u_lane0 u_lane1 u_lane2 u_lane3
+
+flat_netlist = $(if $(filter flow,$(FLAT_INPUTS)),$(BUILD)/$(1)/final.v,$(BUILD)/signoff/$(1)/layout/final.v)
+flat_spef = $(if $(filter flow,$(FLAT_INPUTS)),$(BUILD)/$(1)/final.spef,$(BUILD)/signoff/$(1)/parasitics/$(2).spef)
+FLAT_NETLISTS = $(foreach level,$(LEVELS),$(call flat_netlist,$(level)))
+flat_parasitics = top $(call flat_spef,lec_top,$(1)) u_density $(call flat_spef,lec_density,$(1)) \
+  $(foreach lane,$(LANES),$(lane) $(if $(and $(2),$(filter u_lane0,$(lane))),$(2),$(call flat_spef,lec_lane,$(1))))
+
+# one corner a session: $(call flat_timing,mode,corner,report,parasitics of u_lane0)
+flat_timing = mkdir -p $(dir $(3)) && rm -f $(3) && \
+  MODE=$(1) CORNER=$(2) REPORT=$(3) SDC_FILE=constraints/lec_top_$(1).sdc \
+  LIB_FILES="$(call cell_libs,$(2)) $(MACRO_LIBS)" NETLIST_FILES="$(FLAT_NETLISTS)" \
+  PARASITICS="$(call flat_parasitics,$(2),$(4))" UNCONSTRAINED=checks/flat_timing/unconstrained.tsv \
+  $(call layout,checks/flat_timing.tcl,$(basename $(3)).log)
+
+flat_mode = $(firstword $(subst -, ,$*))
+flat_corner = $(lastword $(subst -, ,$*))
+
+.PHONY: check-flat-timing check-flat-timing-bad
+check-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),check-flat-timing-$(mode)-$(corner)))
+
+check-flat-timing-%: THREADS = 4
+check-flat-timing-%: FORCE
+	@if [ -z "$(filter $(flat_mode),$(FLAT_MODES))" ] || [ -z "$(filter $(flat_corner),$(FLAT_CORNERS))" ]; then \
+	  echo "check-flat-timing: no mode and corner in '$*'"; exit 1; fi
+	$(call flat_timing,$(flat_mode),$(flat_corner),$(FLAT_DIR)/$(flat_mode)_$(flat_corner).txt) \
+	  && tail -n 1 $(FLAT_DIR)/$(flat_mode)_$(flat_corner).txt \
+	  || { tail -n 1 $(FLAT_DIR)/$(flat_mode)_$(flat_corner).txt; exit 1; }
+
+# the same check with the out_valid net of u_lane0 loaded 10,000 times over
+FLAT_BAD_DIR = $(FLAT_DIR)/bad
+check-flat-timing-bad: THREADS = 4
+check-flat-timing-bad: FORCE
+	@mkdir -p $(FLAT_BAD_DIR)
+	python3 checks/flat_timing/spoil_spef.py $(call flat_spef,lec_lane,SS) $(FLAT_BAD_DIR)/lec_lane_SS.spef
+	@if $(call flat_timing,func,SS,$(FLAT_BAD_DIR)/func_SS.txt,$(FLAT_BAD_DIR)/lec_lane_SS.spef); then \
+	  echo "check-flat-timing-bad: the spoiled lane passed"; exit 1; fi
+	@tail -n 1 $(FLAT_BAD_DIR)/func_SS.txt
+	python3 checks/flat_timing/spoil_spef.py --expect $(FLAT_BAD_DIR)/func_SS.txt
+
+# flat slack beside each level's own sign-off figures
+.PHONY: flat-timing-comparison
+flat-timing-comparison: check-flat-timing
+	python3 checks/flat_timing/compare.py $(FLAT_DIR) $(BUILD)/signoff $(FLAT_DIR)/comparison.txt
