@@ -29,16 +29,18 @@ level        planned       cell area  macro area  area at 52%   outline
              cells         (um2)      (um2)       (um2)         (um)
 ===========  ============  =========  ==========  ============  ==============
 lec_lane     22,000        2,860      2,616       10,530        211.68 x 49.95
-lec_density  20,000        2,600      2,528       9,862         58.32 x 170.10
+lec_density  20,000        2,600      2,528       9,862         69.12 x 143.64
 ===========  ============  =========  ==========  ============  ==============
 
 The lane's height is set by stacking four lanes and three channels of 8.10 um
-in the die, and its width then follows from its area. The density partition
-takes the height of three lanes and their channels, and its width follows
-likewise. The die is built up from these:
+in the die, and its width then follows from its area. The die's width then
+follows from its height and the 1.3:1 outline. The column of top logic
+between the density partition and the lanes may be at most 12 um wide, so the
+density partition takes the rest of the width, and its height follows from
+its area. The die is built up from these:
 
-- width: 4.32 (west strip) + 58.32 (density) + 22.68 (column) + 211.68
-  (lanes) + 4.32 (east strip) = 301.32 um;
+- width: 4.32 (west strip) + 69.12 (density) + 11.95 (column) + 211.68
+  (lanes) + 4.25 (east strip) = 301.32 um;
 - height: 2.97 + 4 x 49.95 + 3 x 8.10 + 2.97 = 230.04 um, with the lanes
   then moved onto the pin grid, which leaves channels of 8.08 to 8.13 um.
 
@@ -54,13 +56,19 @@ utilization.
 level        die (um2)   core (um2)   macros (%)  utilization placed
 ===========  ==========  ===========  ==========  ===================
 lec_lane     10,573      10,013       26.1        53.3%
-lec_density  9,920       9,432        26.8        54.7%
-lec_top      69,316      68,173       76.6        81.9%
+lec_density  9,928       9,473        26.7        53.9%
+lec_top      69,316      68,173       76.6        82.0%
 ===========  ==========  ===========  ==========  ===================
 
 The top's figure counts the partitions as macros. The top's own cells, taps
 and buffers take about 3,600 um2, some two fifths of the north-west region and
-the column. The top is placed at a target density of 0.65. At 0.50 its cells
+the column.
+
+The density partition was first 58.32 um wide and 170.10 um high, which left
+a column 22.75 um wide. The placer drew the top's logic towards the
+north-west region, and the column beside lane 3 was 81% filler, so it was in
+effect a plain channel of twice the limit. The partition is now wider and
+shorter, which moves that area into the north-west region. The top is placed at a target density of 0.65. At 0.50 its cells
 did not fit into the column and the north-west region, and the placer moved
 queue registers into the east strip, 210 um from the lane pins that they
 drive, which missed setup by 298 ps.
@@ -72,9 +80,9 @@ Top
 region             x (um)            y (um)            contents
 =================  ================  ================  ===================================
 west strip         0 to 4.32         0 to 230.04       ``pass1_`` port buffers
-density partition  4.32 to 62.64     2.98 to 173.08    ``u_density``
-north-west region  4.32 to 62.64     173.08 to 230.04  AXI slave, registers, pass-2 ingress
-column             62.64 to 85.39    0 to 230.04       dealer, queues, broadcast, resets
+density partition  4.32 to 73.44     2.98 to 146.62    ``u_density``
+north-west region  4.32 to 73.44     146.62 to 230.04  AXI slave, registers, pass-2 ingress
+column             73.44 to 85.39    0 to 230.04       dealer, queues, broadcast, resets
 lanes              85.39 to 297.07   2.98 to 227.07    ``u_lane0`` (north) to ``u_lane3``
 east strip         297.07 to 301.32  0 to 230.04       ``out_`` port buffers
 =================  ================  ================  ===================================
@@ -82,7 +90,7 @@ east strip         297.07 to 301.32  0 to 230.04       ``out_`` port buffers
 =========  ==============  =============  ===========
 instance   lower left      orientation    size (um)
 =========  ==============  =============  ===========
-u_density  4.320, 2.976    R0             58.32 x 170.10
+u_density  4.320, 2.976    R0             69.12 x 143.64
 u_lane0    85.392, 177.120 R0             211.68 x 49.95
 u_lane1    85.392, 119.040 R0             211.68 x 49.95
 u_lane2    85.392, 61.008  R0             211.68 x 49.95
@@ -136,25 +144,28 @@ every memory's pin edge, so that each pin is left on M4.
 Density partition
 -----------------
 
-The accumulation banks face the pass-1 input in the west (R0), and the
-column-sum buffers face the map output in the east (MY).
+The accumulation banks stand in two columns back to back. The west pair
+faces the pass-1 input (R0) and the east pair the drain logic in the middle
+(MY). The column-sum buffers face the map output in the east (MY).
 
 =============================  ==================  =============  ===========
 macro                          master              lower left     orientation
 =============================  ==================  =============  ===========
-accumulation bank 0            fakeregfile_128x64  11.40, 9.696   R0
-accumulation bank 1            fakeregfile_128x64  11.40, 48.576  R0
-accumulation bank 2            fakeregfile_128x64  11.40, 87.456  R0
-accumulation bank 3            fakeregfile_128x64  11.40, 126.336 R0
-column-sum buffer 0            fakeram_256x64      33.48, 40.224  MY
-column-sum buffer 1            fakeram_256x64      33.48, 87.744  MY
+accumulation bank 0            fakeregfile_128x64  11.40, 35.568  R0
+accumulation bank 1            fakeregfile_128x64  11.40, 74.448  R0
+accumulation bank 2            fakeregfile_128x64  21.96, 35.568  MY
+accumulation bank 3            fakeregfile_128x64  21.96, 74.448  MY
+column-sum buffer 0            fakeram_256x64      44.28, 27.072  MY
+column-sum buffer 1            fakeram_256x64      44.28, 74.592  MY
 =============================  ==================  =============  ===========
 
-The banks stand 38.88 um apart, leaving 5.28 um between them, and the
-buffers 5.52 um apart. The binning pipelines and the pass-1 port registers
-take the 11.40 um strip west of the banks, the box-sum engine the 13.72 um
-between banks and buffers, and the map output registers the 8.12 um strip
-east of the buffers.
+The banks stand 38.88 um apart in y, leaving 5.28 um between them, and the
+two columns 2.20 um apart in x, which is the two keep-outs. The buffers stand
+5.52 um apart. The binning pipelines and the pass-1 port registers take the
+11.40 um strip west of the banks, the drain and box-sum logic the 13.96 um
+between the banks and the buffers, and the map output registers the 7.04 um
+strip east of the buffers. Logic also fills the bands of about 25 um above
+and below the macros.
 
 Rows, taps and keep-outs
 ------------------------
@@ -180,8 +191,8 @@ lec_lane     south   2 to 40                ``clk``, ``rst_n``, ``scan_en``, ``s
 lec_density  west    all                    ``pass1_``
 lec_density  east    all                    ``map_``, ``map_done``, ``map_free``, ``rb_``
 lec_density  south   2 to 40                ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-lec_top      west    2.98 to 173.08         ``pass1_``
-lec_top      west    174.15 to 229.00       ``pass2_``
+lec_top      west    2.98 to 146.62         ``pass1_``
+lec_top      west    147.69 to 229.00       ``pass2_``
 lec_top      east    beside lane k          ``out_`` bits of lane k
 lec_top      north   4.32 to 85.39          ``s_axi_``, ``irq``, ``axi_clk``, ``axi_rst_n``
 lec_top      south   4.32 to 85.39          ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``

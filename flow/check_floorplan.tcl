@@ -6,7 +6,7 @@ source $flow_dir/trace.tcl
 # targets of the floorplan and of test
 set targets {
   lec_lane    {width 212 height 50 routing M6 supply M6 utilization {45 60}}
-  lec_density {width 58 height 170 routing M6 supply M6 utilization {45 60}}
+  lec_density {width 69 height 144 routing M6 supply M6 utilization {45 60}}
   lec_top     {width 300 height 230 routing M7 supply M9 utilization {75 90}}
 }
 set outline_tolerance 2.0
@@ -73,8 +73,14 @@ result [expr {$utilization >= $lowest && $utilization <= $highest}] \
   [format "utilization %.1f%%, target %s to %s%%" $utilization $lowest $highest]
 
 # macros where the settings put them, in R0 or MY
-set macro_boxes {}
+set macro_slots {}
 foreach {master orientation corners} $macro_plan {
+  foreach corner $corners {
+    dict lappend macro_slots $master [list $orientation $corner]
+  }
+}
+set macro_boxes {}
+dict for {master slots} $macro_slots {
   set names {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master} {
@@ -82,11 +88,12 @@ foreach {master orientation corners} $macro_plan {
     }
   }
   set names [lsort -dictionary $names]
-  result [expr {[llength $names] == [llength $corners]}] "[llength $names] of $master, plan [llength $corners]"
-  foreach name $names corner $corners {
-    if {$name eq "" || $corner eq ""} {
+  result [expr {[llength $names] == [llength $slots]}] "[llength $names] of $master, plan [llength $slots]"
+  foreach name $names slot $slots {
+    if {$name eq "" || $slot eq ""} {
       continue
     }
+    lassign $slot orientation corner
     set inst [$block findInst $name]
     set box [$inst getBBox]
     lassign $corner x y

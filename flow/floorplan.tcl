@@ -16,12 +16,20 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-$top_routing_layer
 
 # macros, found by master and placed in name order
+# a master may have several entries, filled in the order of its instances
+set macro_slots {}
 foreach {master orientation corners} $macro_plan {
-  set names [instances_of $master]
-  if {[llength $names] != [llength $corners]} {
-    error "$level holds [llength $names] instances of $master, the settings place [llength $corners]"
+  foreach corner $corners {
+    dict lappend macro_slots $master [list $orientation $corner]
   }
-  foreach name $names corner $corners {
+}
+dict for {master slots} $macro_slots {
+  set names [instances_of $master]
+  if {[llength $names] != [llength $slots]} {
+    error "$level holds [llength $names] instances of $master, the settings place [llength $slots]"
+  }
+  foreach name $names slot $slots {
+    lassign $slot orientation corner
     place_macro -macro_name $name -location $corner -orientation $orientation -exact
   }
 }

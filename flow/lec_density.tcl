@@ -1,17 +1,19 @@
 # floorplan
-set die_area {0 0 58.32 170.10}
-set core_area {1.08 1.08 57.24 169.02}
+set die_area {0 0 69.12 143.64}
+set core_area {1.08 1.08 68.04 142.56}
 set top_routing_layer M6
 set tap_distance 25
 set macro_halo 1.08
 set repeater_channels {}
 
-# accumulation banks face the pass-1 input in the west, column-sum buffers
-# face the map output in the east, each lower edge on a multiple of 0.048 um
-# so that the M4 pins sit on tracks
+# accumulation banks in two columns back to back, the west pair facing the
+# pass-1 input and the east pair the drain logic; column-sum buffers face the
+# map output in the east. Each lower edge lies on a multiple of 0.048 um so
+# that the M4 pins sit on tracks.
 set macro_plan {
-  fakeregfile_128x64 R0 {{11.40 9.696} {11.40 48.576} {11.40 87.456} {11.40 126.336}}
-  fakeram_256x64 MY {{33.48 40.224} {33.48 87.744}}
+  fakeregfile_128x64 R0 {{11.40 35.568} {11.40 74.448}}
+  fakeregfile_128x64 MY {{21.96 35.568} {21.96 74.448}}
+  fakeram_256x64 MY {{44.28 27.072} {44.28 74.592}}
 }
 
 set pin_plan {

@@ -25,8 +25,8 @@ set repeater_channels {
 
 # each lane's shot port lies beside its lane
 set pin_plan {
-  left:2.976-173.076 {pass1_*}
-  left:174.15-229.00 {pass2_*}
+  left:2.976-146.616 {pass1_*}
+  left:147.69-229.00 {pass2_*}
   top:4.32-85.392 {s_axi_* irq axi_clk axi_rst_n}
   bottom:4.32-85.392 {clk rst_n scan_*}
 }
