@@ -22,3 +22,6 @@ SIM_THREAD_OPTIONS = --threads $(THREADS) --build-threads $(THREADS)
 
 # time unit of sources that set none
 SIM_DEFAULT_TIMESCALE = --timescale 1ns/1ps
+
+# a further top module in a simulation run: $(call sim_top,module)
+sim_top = --top $(1)
