@@ -200,6 +200,10 @@ module lec_tb;
   longint figure_last_cycle;
   longint figure_shots;
 
+  // rest after the run, for idle power
+  int rest_cycles = 0;
+  bit resting = 0;
+
   // core reset tracking
   bit checking = 0;
   bit core_quiet = 0;
@@ -466,7 +470,7 @@ module lec_tb;
         end
       end
     end
-    if (!pass1_offer) begin
+    if (!pass1_offer && !resting) begin
       pass1_data <= {timing.next(), timing.next(), timing.next(), timing.next()};
       pass1_keep <= timing.next();
       pass1_last <= timing.next();
@@ -517,7 +521,7 @@ module lec_tb;
         pass2_last <= beat.last;
       end
     end
-    if (!pass2_offer) begin
+    if (!pass2_offer && !resting) begin
       pass2_data <= {timing.next(), timing.next(), timing.next(), timing.next()};
       pass2_keep <= timing.next();
       pass2_last <= timing.next();
@@ -1150,6 +1154,16 @@ module lec_tb;
     while (axi_quiet || !axi_checking) begin
       @(posedge axi_clk);
     end
+  endtask
+
+  // clocks run on with no shots and no register traffic; the stream inputs hold
+  // their last values, since an idle writer drives no noise onto its data lines
+  task automatic rest();
+    @(posedge clk);
+    resting = 1;
+    note($sformatf("rest: %0d cycles with no shots", rest_cycles));
+    wait_cycles(rest_cycles);
+    resting = 0;
   endtask
 
   // run 1: sustained workload
@@ -2124,6 +2138,9 @@ module lec_tb;
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if ($value$plusargs("rest_cycles=%d", rest_cycles) && rest_cycles > 0) begin
+      rest();
+    end
     finish_run();
   end
 
