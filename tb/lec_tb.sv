@@ -140,7 +140,14 @@ module lec_tb;
     logic [31:0] data;
     logic [3:0] strobe;
     bit start_now;
+    int order;
+    int delay;
   } axi_request_t;
+
+  // order of the write address and data channels
+  localparam int CHANNELS_TOGETHER = 0;
+  localparam int ADDRESS_FIRST = 1;
+  localparam int DATA_FIRST = 2;
 
   localparam int WRITE_OKAY = 0;
   localparam int WRITE_REFUSED = 1;
@@ -165,6 +172,7 @@ module lec_tb;
   shot_generator generator;
   random_source stimulus;
   random_source timing;
+  random_source channel_timing;
   density_model density;
   lane_model lanes[4];
   int subfield;
@@ -612,9 +620,12 @@ module lec_tb;
     axi_request_t request;
     bit address_done;
     bit data_done;
+    bit address_on;
+    bit data_on;
     bit lost;
     logic [1:0] response;
     int waited;
+    int paused;
     forever begin
       while (!(write_requested > write_finished)) begin
         @(write_posted);
@@ -627,20 +638,27 @@ module lec_tb;
         @(posedge axi_clk);
       end
       axi_settle();
-      s_axi_awvalid = 1'b1;
-      s_axi_awaddr = request.address;
-      s_axi_wvalid = 1'b1;
-      s_axi_wdata = request.data;
-      s_axi_wstrb = request.strobe;
+      address_on = (request.order != DATA_FIRST);
+      data_on = (request.order != ADDRESS_FIRST);
+      if (address_on) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = request.address;
+      end
+      if (data_on) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = request.data;
+        s_axi_wstrb = request.strobe;
+      end
       address_done = 0;
       data_done = 0;
       waited = 0;
+      paused = 0;
       while (!(address_done && data_done) && !lost) begin
         @(posedge axi_clk);
-        if (!address_done && s_axi_awready === 1'b1) begin
+        if (address_on && !address_done && s_axi_awready === 1'b1) begin
           address_done = 1;
         end
-        if (!data_done && s_axi_wready === 1'b1) begin
+        if (data_on && !data_done && s_axi_wready === 1'b1) begin
           data_done = 1;
         end
         if (address_done && data_done) begin
@@ -655,11 +673,33 @@ module lec_tb;
           lost = 1;
         end
         axi_settle();
-        if (address_done || lost) begin
+
+        // a channel that has handed over its beat carries noise, which the slave must not take
+        if (s_axi_awvalid && (address_done || lost)) begin
           s_axi_awvalid = 1'b0;
+          s_axi_awaddr = 16'(channel_timing.next());
         end
-        if (data_done || lost) begin
+        if (s_axi_wvalid && (data_done || lost)) begin
           s_axi_wvalid = 1'b0;
+          s_axi_wdata = 32'(channel_timing.next());
+          s_axi_wstrb = 4'(channel_timing.next());
+        end
+
+        // the second channel follows the first one's handshake after a pause
+        if (!lost && (address_done || data_done) && !(address_on && data_on)) begin
+          if (paused >= request.delay) begin
+            if (!address_on) begin
+              address_on = 1;
+              s_axi_awvalid = 1'b1;
+              s_axi_awaddr = request.address;
+            end else begin
+              data_on = 1;
+              s_axi_wvalid = 1'b1;
+              s_axi_wdata = request.data;
+              s_axi_wstrb = request.strobe;
+            end
+          end
+          paused++;
         end
       end
       if (!lost) begin
@@ -726,6 +766,7 @@ module lec_tb;
         axi_settle();
         if (address_done || lost) begin
           s_axi_arvalid = 1'b0;
+          s_axi_araddr = 16'(channel_timing.next());
         end
       end
       if (!lost) begin
@@ -753,11 +794,11 @@ module lec_tb;
   end
 
   // requests wait for their own turn, so each caller stays small
-  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] response, output bit lost, input bit start_now = 0);
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] response, output bit lost, input bit start_now = 0, input int order = CHANNELS_TOGETHER, input int delay = 0);
     int ticket;
     logic [2:0] result;
     ticket = write_requested;
-    write_requests.push_back('{address, data, strobe, start_now});
+    write_requests.push_back('{address, data, strobe, start_now, order, delay});
     write_requested++;
     -> write_posted;
     while (!(write_finished > ticket)) begin
@@ -771,7 +812,7 @@ module lec_tb;
     int ticket;
     logic [34:0] result;
     ticket = read_requested;
-    read_requests.push_back('{address, 32'h0, 4'h0, start_now});
+    read_requests.push_back('{address, 32'h0, 4'h0, start_now, CHANNELS_TOGETHER, 0});
     read_requested++;
     -> read_posted;
     while (!(read_finished > ticket)) begin
@@ -800,7 +841,7 @@ module lec_tb;
       write = (operation.kind == WRITE_OKAY || operation.kind == WRITE_REFUSED);
       wanted = (operation.kind == WRITE_REFUSED || operation.kind == READ_REFUSED) ? SLVERR : OKAY;
       if (write) begin
-        axi_write(operation.address, operation.data, operation.strobe, response, lost);
+        axi_write(operation.address, operation.data, operation.strobe, response, lost, 0, int'(channel_timing.below(3)), int'(channel_timing.range(0, 3)));
         data = operation.data;
       end else begin
         axi_read(operation.address, data, response, lost);
@@ -1523,6 +1564,9 @@ module lec_tb;
     write_expect_error(table_address(2, 5), 32'h3, 4'b0001, "wstrb 0001");
     reg_check(TOP_WINDOW + TOP_SUBFIELD, 32'h1F, 32'h1F, "SUBFIELD after refused writes");
     reg_check(DENSITY_WINDOW + DENSITY_WEIGHT, 32'h8001, 32'hFFFF, "WEIGHT1 after a refused write");
+    for (int i = 0; i < 4; i++) begin
+      reg_check(DENSITY_WINDOW + DENSITY_WEIGHT + 16'(4 * i), 32'h8001 + 32'(i * 16'h1111), 32'hFFFF, "WEIGHT after writes to other density registers");
+    end
     reg_check(lane_address(1, LANE_SR_GAIN), 32'hF00E, 32'hFFFF, "SR_GAIN after a refused write");
 
     // table broadcast: written in one lane's window, read from all four
@@ -1639,6 +1683,8 @@ module lec_tb;
   task automatic test_shapes();
     logic [63:0] shots[$];
     logic [63:0] probes[$];
+    logic [63:0] sequences[4][$];
+    longint left;
     stripe_data stripe;
     longint base;
     longint pitch;
@@ -1761,6 +1807,46 @@ module lec_tb;
     shots.delete();
     generator.add_shot(shots, 910, base + 5000, 100, 50);
     generator.add_shot(shots, 2000, base + 6000, 100, 50);
+    send(generator.shot_stripe(shots, 1, 1));
+    wait_drained();
+    check_counters();
+
+    // every lane clips against the oldest entry of a window filled to each depth
+    for (int s = 0; s < CONFLICT_DEPTH; s++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        sequences[lane].delete();
+        left = lane * 16384 + 1000;
+        generator.add_shot(sequences[lane], left, base + 20000, 100, 50);
+        for (int i = 0; i < (s + 3 * lane) % CONFLICT_DEPTH; i++) begin
+          generator.add_shot(sequences[lane], left + 300 * (i + 1), base + 21000 + 100 * i, 100, 50);
+        end
+        generator.add_shot(sequences[lane], left + 50, base + 20000, 100, 50);
+      end
+
+      // one shot for each lane in a beat, so that every lane takes its pieces back to back
+      shots.delete();
+      for (int position = 0; position <= CONFLICT_DEPTH; position++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (position < sequences[lane].size()) begin
+            shots.push_back(sequences[lane][position]);
+          end
+        end
+      end
+      probes.delete();
+      stripe = generator.shot_stripe(probes, 1, 0);
+      stripe.pack(shots, 0, 1);
+      send(stripe);
+    end
+    wait_drained();
+    check_counters();
+
+    // right edges at the end of the coordinate range, the last four sub-fields in four lanes
+    set_subfield(8);
+    shots.delete();
+    for (int i = 0; i < 24; i++) begin
+      left = COORD_LIMIT - 1024 + 256 * (i % 4) + 16 * (i / 4);
+      generator.add_shot(shots, left, base + 30000 + 400 * i, min_of(COORD_LIMIT - left - 40 + 40 * (i / 4), SIZE_LIMIT), 200);
+    end
     send(generator.shot_stripe(shots, 1, 1));
     wait_drained();
     check_counters();
@@ -1917,8 +2003,14 @@ module lec_tb;
     longint base;
     longint pitch;
     longint lb;
+    longint sr;
+    longint w;
+    longint h;
     longint spread;
     int grid;
+    density_model scratch;
+    map_tile tile;
+    int cells[4][3] = '{'{10, 3, 32774}, '{0, 5, 32774}, '{63, 2, 32768}, '{63, 6, 32960}};
 
     // small shots at G = 14 accumulate through the remainders
     grid = 14;
@@ -2024,6 +2116,45 @@ module lec_tb;
       wait_drained();
     end
     check_counters();
+
+    // single cells whose row sum normalizes to just below or exactly one half;
+    // with W1 and SR_GAIN at -32768 one more in avg[1] takes one from the total,
+    // and sixteen probes whose CD steps by one straddle a rounding step of b
+    set_weights(-32768, 0, 0, 0);
+    for (int k = 0; k < 4; k++) begin
+      set_sr_gain(k, -32768);
+    end
+    base = generator.stripe_base(7, grid);
+    pattern.delete();
+    foreach (cells[i]) begin
+      generator.add_shot(pattern, cells[i][0] * pitch, base + cells[i][1] * pitch + 64, 256, cells[i][2] / 256);
+      if (cells[i][2] % 256 != 0) begin
+        generator.add_shot(pattern, cells[i][0] * pitch + 100, base + cells[i][1] * pitch + 100, cells[i][2] % 256, 1);
+      end
+    end
+    scratch = new();
+    scratch.grid = grid;
+    scratch.weight = density.weight;
+    foreach (pattern[i]) begin
+      scratch.add_shot(i % 4, pattern[i]);
+    end
+    tile = scratch.end_stripe();
+    probes.delete();
+    foreach (cells[i]) begin
+      lb = tile.lb(cells[i][0], cells[i][1]);
+      sr = (tile.srd(cells[i][0], cells[i][1]) * -32768) >>> 16;
+      set_entry(8 + i, -(lb + sr) - 8, 16);
+      for (int offset = 0; offset < 16; offset++) begin
+        w = 16 * (8 + i) + offset;
+        h = 100 + 2 * offset;
+        generator.add_shot(probes, cells[i][0] * pitch + pitch / 2 - w / 2, base + cells[i][1] * pitch + pitch / 2 - h / 2, w, h);
+      end
+    end
+    stripe = generator.shot_stripe(pattern, 1, 0);
+    stripe.pack(probes, 0, 1);
+    send(stripe);
+    wait_drained();
+    check_counters();
   endtask
 
   // runs 10 to 12: random mix from a seed
@@ -2077,6 +2208,7 @@ module lec_tb;
     generator = new(64'(seed) * 64'd1000003 + 64'd17);
     stimulus = generator.stimulus;
     timing = new(64'(seed) * 64'd7919 + 64'd5);
+    channel_timing = new(64'(seed) * 64'd104729 + 64'd3);
     density = new();
     for (int k = 0; k < 4; k++) begin
       lanes[k] = new();
