@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work, and again later on a second
 reading of the plan and the requirements. Each row gives a case that failed on
 the plan, its severity, the fix that the specification now carries (or the
-reason for none), and the testbench run or layout run that covers it.
+reason for none), and the testbench run or layout run that covers it. The
+rows after DR-13 are faults that the project's own checks found later.
 
 ======  ==========  ============================================  ============================================  ============================
 id      sever
@@ -63,7 +64,12 @@ DR-12   high        Clipped box-sum windows with fixed weights    Each radius's 
                     cannot weigh away.
 DR-13   high        The synchronizer's asynchronous assertion     Each reset synchronizer ends in two ordinary  run ``axi_reset``; timing of
                     reaches synchronous-reset flops inside their  flops of its own domain, and only their       the reset nets as ordinary
-                    setup window, so a pending AXI write can      timed output reaches functional logic.        ths
+                    setup window, so a pending AXI write can      timed output reaches functional logic.        paths
                     reach the core with some bits cleared and
                     write the wrong register.
+DR-14   medium      The column of top logic between the density   The density partition is 69.12 x 143.64 um,   the outline check
+                    partition and the lanes was 22.75 um wide.    which narrows the column to 11.95 um and      (``make check-outline``)
+                    The placer drew the top's logic north, so     moves its area into the north-west region.
+                    beside lane 3 the column was an empty
+                    channel of twice the 12 um limit.
 ======  ==========  ============================================  ============================================  ============================
