@@ -87,15 +87,15 @@ lanes              85.39 to 297.07   2.98 to 227.07    ``u_lane0`` (north) to ``
 east strip         297.07 to 301.32  0 to 230.04       ``out_`` port buffers
 =================  ================  ================  ===================================
 
-=========  ==============  =============  ===========
-instance   lower left      orientation    size (um)
-=========  ==============  =============  ===========
-u_density  4.320, 2.976    R0             69.12 x 143.64
-u_lane0    85.392, 177.120 R0             211.68 x 49.95
-u_lane1    85.392, 119.040 R0             211.68 x 49.95
-u_lane2    85.392, 61.008  R0             211.68 x 49.95
-u_lane3    85.392, 2.976   R0             211.68 x 49.95
-=========  ==============  =============  ===========
+=========  ================  ===========  ===============
+instance   lower left        orientation  size (um)
+=========  ================  ===========  ===============
+u_density  4.320, 2.976      R0           69.12 x 143.64
+u_lane0    85.392, 177.120   R0           211.68 x 49.95
+u_lane1    85.392, 119.040   R0           211.68 x 49.95
+u_lane2    85.392, 61.008    R0           211.68 x 49.95
+u_lane3    85.392, 2.976     R0           211.68 x 49.95
+=========  ================  ===========  ===============
 
 The channels between the lanes are 8.08 to 8.13 um high, and the strips
 north of ``u_lane0`` and south of ``u_lane3`` are 2.97 and 2.98 um. They are
