@@ -355,7 +355,8 @@ and the two swap roles every stripe. The box-sum engine then forms the window
 sums column by column, from vertical sums over each column and running sums
 along the rows, normalizes and weighs them, and writes the finished tile into
 the upper halves of the two buffers. Once all four lanes report ``map_free``
-the tile is sent as 128 beats, one a cycle with no back-pressure. Beat
+the tile is sent as 128 beats in ascending address order, one a cycle with
+no back-pressure, and ``map_done`` comes with beat 127. Beat
 ``a = {j[1:0], i[4:0]}`` carries the points of rows 2j and 2j + 1 and columns
 2i and 2i + 1, one for each map bank. Pass 1 of the next stripe is taken from
 the end of the drain. A stripe that ends before the sequencer has sent the
