@@ -23,10 +23,12 @@ module power_window;
       $finish(0);
     end
 
-    // load starts at the first pass-2 beat of the second stripe, rest once the run is drained
+    // load starts at the first pass-2 beat of the second stripe, rest once the
+    // run is drained, and the whole run at time zero
     case (phase)
       "load": wait (lec_tb.figure_first_cycle >= 0);
       "rest": wait (lec_tb.resting == 1'b1);
+      "run": ;
       default: begin
         $display("WINDOW ERROR: unknown window %s", phase);
         $finish(0);
@@ -44,7 +46,11 @@ module power_window;
     $dumpvars(1, lec_tb.dut.u_lane3);
     from_ns = $realtime;
     counting = 1;
-    #(length_ns);
+    if (length_ns > 0) begin
+      #(length_ns);
+    end else begin
+      wait (lec_tb.resting == 1'b1);
+    end
     counting = 0;
     $display("WINDOW %s from_ns %0.3f to_ns %0.3f cycles %0d pass1_beats %0d pass2_beats %0d pass2_shots %0d out_beats %0d bus_cycles %0d resting %0d errors %0d",
       phase, from_ns, $realtime, cycles, pass1_beats, pass2_beats, pass2_shots, out_beats, bus_cycles, lec_tb.resting, lec_tb.errors);
