@@ -72,7 +72,6 @@ route: $(foreach level,$(LEVELS),route-$(level))
 finish: $(foreach level,$(LEVELS),finish-$(level))
 gds: $(foreach level,$(LEVELS),gds-$(level))
 views: $(foreach part,$(PARTITIONS),views-$(part))
-signoff: $(foreach level,$(LEVELS),signoff-$(level))
 
 synth-%: $(BUILD)/%/1_synth.v ; @cat $(BUILD)/$*/reports/synth_count.txt
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
@@ -272,10 +271,25 @@ early-%: $(BUILD)/%/6_place.odb
 	signoff run signoff/$*.toml --early $(BUILD)/$*/6_place.def --out $(BUILD)/signoff_early_$*
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) pictures check_bad)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) pictures check_bad checks)
 
 FORCE:
 -include ci.mk
 
-# the project's own checks of what the sign-off command does not measure
+# the project's own checks of what the sign-off command does not measure,
+# and each of them on a spoiled input
 include $(sort $(wildcard checks/*.mk))
+OWN_CHECKS = scan four-state flat-timing idle-power targets power-grid
+.PHONY: checks checks-bad
+checks: $(addprefix check-,$(OWN_CHECKS))
+checks-bad: $(addprefix check-,$(addsuffix -bad,$(OWN_CHECKS)))
+
+# every level from its sources to GDS, then the sign-off command on each, the
+# partitions first since the top's run reads theirs, then the own checks. The
+# steps run in turn, and a failed check stops nothing after it.
+signoff:
+	$(MAKE) gds-lec_lane gds-lec_density views-lec_lane views-lec_density
+	$(MAKE) gds-lec_top
+	$(MAKE) signoff-lec_lane signoff-lec_density
+	$(MAKE) signoff-lec_top
+	$(MAKE) -k checks checks-bad
