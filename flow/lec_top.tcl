@@ -50,7 +50,7 @@ set straps {
   M5 0.120 0.072 5.40 2.70
   M6 0.288 0.096 5.40 2.70
   M7 0.544 0.320 10.80 5.40
-  M8 1.600 1.000 21.60 10.80
+  M8 1.600 1.000 21.60 7.56
   M9 1.600 1.000 21.60 10.80
 }
 # The deck wants the V6 and V8 cuts further apart than pdngen draws them.
