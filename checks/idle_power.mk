@@ -19,6 +19,7 @@ IDLE_POWER_PARASITICS = top $(call idle_power_spef,lec_top) u_density $(call idl
 IDLE_POWER_RUN = +test=workload +rest_cycles=4000
 IDLE_POWER_WINDOW_load = +window_skip_ns=1000 +window_ns=3000
 IDLE_POWER_WINDOW_rest = +window_skip_ns=500 +window_ns=3000
+IDLE_POWER_WINDOW_run = +window_skip_ns=0 +window_ns=0
 
 .PHONY: check-idle-power check-idle-power-bad
 
