@@ -25,15 +25,15 @@ lec_lane,synth_cells,15982
 lec_lane,timed_endpoints,15802
 lec_lane,wire_length_um,102230
 lec_top,bench_pass2_shots_per_kcycle,3876
-lec_top,cell_area_um2,4056.19
+lec_top,cell_area_um2,4012.11
 lec_top,core_area_um2,68172.6
 lec_top,die_area_um2,69315.7
 lec_top,excepted_endpoints,16
 lec_top,exceptions,6
-lec_top,hold_slack_ns,0.00872
+lec_top,hold_slack_ns,0.009858
 lec_top,max_delays_ns,3
 lec_top,period_ns,1
-lec_top,setup_slack_ns,0.076221
+lec_top,setup_slack_ns,0.061854
 lec_top,synth_cells,18161
 lec_top,timed_endpoints,18860
-lec_top,wire_length_um,202577
+lec_top,wire_length_um,206930
