@@ -219,7 +219,7 @@ M2     all          0.018       rails         0.54        rows
 M5     all          0.120       0.072         5.40        2.70
 M6     all          0.288       0.096         5.40        2.70
 M7     top          0.544       0.320         10.80       5.40
-M8     top          1.600       1.000         21.60       10.80
+M8     top          1.600       1.000         21.60       7.56
 M9     top          1.600       1.000         21.60       10.80
 =====  ===========  ==========  ============  ==========  ===========
 
@@ -229,9 +229,12 @@ M7 straps across it, and the density partition 32 pairs of M6 pins. The vias
 between M6 and M7 are cut at a pitch of 0.078 um, and those between M8 and M9
 at 0.114 um, because the vias that the grid generator draws by default break
 the kit's cut spacing there. M8 and M9 are given 8.4 and 8.9 mohm/um, which
-the kit's wire values leave out. The static IR-drop limit is 1% of the supply
-in each partition and 2% at the top. It is judged on the routed layout by the
-sign-off run.
+the kit's wire values leave out. The M8 offset gives both supplies a strap
+within 2 um of the core's north edge, over the north half of lane 0, which
+at an offset of 10.80 um had only VSS there. The static IR-drop limit is 1% of
+the supply in each partition and 2% at the top. It is judged on the routed
+layout by the sign-off run, and at the density partition and the top by
+``make check-power-grid`` while the sign-off command cannot run it there.
 
 Scan chains
 -----------
@@ -348,6 +351,8 @@ target                          result
 ``views-<partition>``           ``views/``: LEF and Liberty of the routed partition
 ``signoff-<level>``             the sign-off command's whole run
 ``picture``                     ``build/pictures/<level>_{grid,place,route}.png``
+``checks``, ``checks-bad``      the own checks, and each on a spoiled input
+``signoff``                     every level to GDS, its sign-off run, the checks
 ==============================  ==============================================
 
 ``lec_top`` needs both partitions' views, which its targets build first,
