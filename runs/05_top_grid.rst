@@ -48,4 +48,8 @@ specification's 3%, but neither partition grid was changed here.
 A run of ``make signoff`` from a clean checkout of commit 944a3e7 gave the
 same sign-off verdicts and figures as these runs, and found the whole-run
 power window missing from the committed make rules, so that its power and
-drop check could not run. The window was added in 9c5437a.
+drop check could not run. The window was added in 9c5437a. A second run of
+``make signoff`` from a clean checkout of 17abe12 ended without error and gave
+the verdicts and figures above: the lane ``SIGNOFF PASS``, the density
+partition and the top ``SIGNOFF OPEN`` on the rows of ``signoff/pending``,
+and every own check passing, each also failing on its spoiled input.
