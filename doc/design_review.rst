@@ -5,7 +5,8 @@ The plan was reviewed before any design work, and again later on a second
 reading of the plan and the requirements. Each row gives a case that failed on
 the plan, its severity, the fix that the specification now carries (or the
 reason for none), and the testbench run or layout run that covers it. The
-rows after DR-13 are faults that the project's own checks found later.
+rows after DR-13 are faults that the project's own checks and the late change
+found later.
 
 ======  ==========  ============================================  ============================================  ============================
 id      sever
@@ -72,4 +73,10 @@ DR-14   medium      The column of top logic between the density   The density pa
                     The placer drew the top's logic north, so     moves its area into the north-west region.
                     beside lane 3 the column was an empty
                     channel of twice the 12 um limit.
+DR-15   medium      The plan kept the edge move under 70% of      The limit acts before the bias register.      the late change's sign-off
+                    the period so that the saturation could       Stage 8 compares the unrounded total with     run (runs/06) and the
+                    follow the bias register. In the routed       both bounds in sums of their own, beside the  ``limit`` bench run
+                    lane that stage takes 754 ps with 62 ps to    total, and the register takes the limited
+                    spare, and the saturation alone, after the    bias, so stage 9 stays as routed.
+                    register, took 255 ps in synthesis.
 ======  ==========  ============================================  ============================================  ============================

@@ -235,6 +235,10 @@ A read of TABLE[i] in a lane's window returns that lane's entry. A write to
 TABLE[i] in any lane's window is sent to all four lanes at once, so their
 tables stay equal. The table is not cleared by a reset.
 
+In the lane after the late change, a write to TABLE[63] also loads bits 7:0
+into the lane's edge-bias limit L, which a core reset sets to 255 (no limit).
+A read of TABLE[63] returns the table entry, not L.
+
 Where requests meet
 -------------------
 
@@ -253,6 +257,9 @@ table read while shots read the table          the lane stalls its input one
                                                cycle; shots are unchanged
 register write while shots flow (GRID,         order is free for shots in
 SR_GAIN)                                       flight; write these only
+                                               between stripes
+write of TABLE[63] while shots flow (after     either limit may apply to
+the late change)                               shots in flight; write it only
                                                between stripes
 broadcast into a half against a flip of it     cannot occur: a tile is sent
                                                only into a free half, and the
@@ -282,3 +289,5 @@ Programming
 After power-up, software writes the 64 table entries, GRID into the density
 partition and every lane, the four weights, every lane's SR_GAIN and SUBFIELD.
 Streams can then start. These registers are rewritten only between stripes.
+After the late change, TABLE[63] holds the edge-bias limit, and software
+writes it again after every core reset.

@@ -208,7 +208,8 @@ original width:
    cd     = base[e] + ((slope[e] * offset) >>> 4)
 
 Segment 62 covers widths 992 to 1,023. Entry 63 is spare. It is written and
-read like the others and is never used by the datapath.
+read like the others and is never used as a CD entry. In the ECO's lane it
+also sets the edge-bias limit.
 
 Total edge bias. SR_GAIN is a signed 16-bit register of the lane.
 
@@ -221,8 +222,24 @@ Total edge bias. SR_GAIN is a signed 16-bit register of the lane.
 The lane keeps b in its own register, so that a later saturation can be added
 there.
 
-Edge move. Every edge moves outward by b, and the result is clamped to the
-coordinate range:
+Edge-bias limit. The lane as changed after sign-off (the ECO, under Late change) holds
+an 8-bit limit register L. Every write into table entry 63 also loads bits 7:0
+of the written value into L, in the cycle in which the write reaches the
+table. A core reset sets L to 255. The edges then move by the limited bias
+
+.. code-block:: text
+
+   bl = max(-L, min(L, b))                  (AU)
+
+in place of b. A limit of 128 or more leaves every bias unchanged, and a limit
+of 0 stops every edge move. The table keeps entry 63 through a core reset
+while L returns to 255, so software writes entry 63 again after each core
+reset. Entry 63 is written only between stripes. For shots in flight when it
+is written, either limit may apply. A read of entry 63 returns the table's
+entry, not L.
+
+Edge move. Every edge moves outward by b (bl in the ECO's lane), and the
+result is clamped to the coordinate range:
 
 .. code-block:: text
 
@@ -388,7 +405,7 @@ stage             work
 4                 corner selection by tile half
 5 and 6           bilinear interpolation of both maps
 7                 CD bias and short-range term
-8                 total edge bias b, registered
+8                 total edge bias b, registered (bl after the late change)
 9                 edge move
 10                split (one input stall for each extra piece) or drop
 11                compare with the older entries of the conflict window
@@ -410,6 +427,21 @@ CONFLICT_DEPTH is the lane's sizing parameter (planned 8, from 4 to 12). It was
 set once, after the first synthesis, to the value whose lane size lies nearest
 the planned 22,000 cells: 12, at 16,339 cells. It changes neither the
 throughput nor the result for rows whose shots follow each other closely.
+
+Late change
+~~~~~~~~~~~
+
+The edge-bias limit was added after sign-off as an ECO on the routed lane, and
+the frozen design's RTL, bench and scripts stay as they are. Its RTL and bench
+changes are a patch on a copy of the sources. The limit register keeps the
+limit as the two bounds that it sets on the 8-bit bias, min(L, 127) and
+min(L, 128), loaded from every table write of entry 63 and reset to 127 and
+128. Stage 8 compares the unrounded total with both bounds in sums of their
+own, beside the total, and its register takes the limited bias bl, so stage 9
+is unchanged. The ECO replaces the fan-in of the bias register with the cone
+that synthesis gives for the changed RTL, stitches the 15 limit flops into a
+scan chain behind the first bias flop, and keeps the lane's outline, pins, macros and every
+other cell.
 
 Clock gating
 ~~~~~~~~~~~~
