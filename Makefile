@@ -271,10 +271,11 @@ early-%: $(BUILD)/%/6_place.odb
 	signoff run signoff/$*.toml --early $(BUILD)/$*/6_place.def --out $(BUILD)/signoff_early_$*
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) pictures check_bad checks)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) lec_lane_eco lec_top_eco pictures check_bad checks checks_eco) $(ECO_SRC)
 
 FORCE:
 -include ci.mk
+include eco.mk
 
 # the project's own checks of what the sign-off command does not measure,
 # and each of them on a spoiled input
@@ -285,11 +286,15 @@ checks: $(addprefix check-,$(OWN_CHECKS))
 checks-bad: $(addprefix check-,$(addsuffix -bad,$(OWN_CHECKS)))
 
 # every level from its sources to GDS, then the sign-off command on each, the
-# partitions first since the top's run reads theirs, then the own checks. The
-# steps run in turn, and a failed check stops nothing after it.
+# partitions first since the top's run reads theirs, then the late change on
+# the signed-off lane and its runs, then the own checks on the design before
+# and after it. The steps run in turn, and a failed check stops nothing after it.
 signoff:
 	$(MAKE) gds-lec_lane gds-lec_density views-lec_lane views-lec_density
 	$(MAKE) gds-lec_top
 	$(MAKE) signoff-lec_lane signoff-lec_density
 	$(MAKE) signoff-lec_top
+	$(MAKE) eco eco-views $(ECO_TOP)/final.gds
+	$(MAKE) signoff-lec_lane_eco
+	$(MAKE) signoff-lec_top_eco
 	$(MAKE) -k checks checks-bad

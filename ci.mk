@@ -16,11 +16,14 @@ ci:
 	done; \
 	echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# lock, design description, bench and coverage on every level, mutants on the top
+# lock, design description, bench and coverage on every level, mutants on the
+# top, and the same with mutants on the lane after the late change
 ci-bench:
 	signoff run -j $(THREADS) signoff/lec_lane.toml --only lock,design,bench,coverage --out $(CI_DIR)/lec_lane_bench
 	signoff run -j $(THREADS) signoff/lec_density.toml --only lock,design,bench,coverage --out $(CI_DIR)/lec_density_bench
 	signoff run -j $(THREADS) signoff/lec_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lec_top_bench
+	$(MAKE) --no-print-directory eco-src
+	signoff run -j $(THREADS) signoff/lec_lane_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lec_lane_eco_bench
 
 ci-flow: check-flow-lec_lane check-flow-bad
 
