@@ -85,13 +85,18 @@ $(ECO_LANE)/views/lec_lane_%.lib: $(ECO_LANE)/sig/views
 
 eco-views: $(ECO_VIEWS)
 
-# the unchanged top layout with the changed lane
-$(ECO_TOP)/final.gds: $(BUILD)/lec_top/final.odb flow/gds.py $(BUILD)/lec_density/final.gds $(ECO_LANE)/final.gds \
+# the top's database is carried over as it stands, and its GDS merged again
+# with the changed lane
+$(ECO_TOP)/final.def: $(BUILD)/lec_top/final.odb
+	@mkdir -p $(ECO_TOP)
+	cp $(addprefix $(BUILD)/lec_top/,final.odb final.def final.v final_pg.v final.spef) $(ECO_TOP)/
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def flow/gds.py $(BUILD)/lec_density/final.gds $(ECO_LANE)/final.gds \
   $(BUILD)/lec_density/views/lec_density.lef $(ECO_LANE)/views/lec_lane.lef
 	@mkdir -p $(ECO_TOP)/logs
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BUILD)/lec_density/views/lec_density.lef $(ECO_LANE)/views/lec_lane.lef" \
 	GDS_FILES="$(GDS_CELLS) $(BUILD)/lec_density/final.gds $(ECO_LANE)/final.gds" ALLOW_EMPTY="^fake" \
-	LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF_FILE=$(BUILD)/lec_top/final.def GDS_FILE=$@ \
+	LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF_FILE=$(ECO_TOP)/final.def GDS_FILE=$@ \
 	$(PYTHON_EXE) flow/gds.py > $(ECO_TOP)/logs/gds.log 2>&1
 
 signoff-lec_lane_eco: $(ECO_LANE)/final.gds
@@ -104,7 +109,8 @@ signoff-eco:
 	$(MAKE) signoff-lec_lane_eco
 	$(MAKE) signoff-lec_top_eco
 
-# pictures of the changed lane
+# pictures of the changed lane, and one of the cells that the ECO added
+# (red) or moved (orange)
 picture-eco: $(ECO_LANE)/final.def
 	@mkdir -p $(BUILD)/pictures
 	@for kind in place route; do \
@@ -114,3 +120,6 @@ picture-eco: $(ECO_LANE)/final.def
 	    && [ -s $$image ] || { echo "picture $$image failed"; exit 1; }; \
 	  echo $$image; \
 	done
+	python3 flow/eco_picture.py --def $< --start $(BUILD)/lec_lane/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --out $(BUILD)/pictures/lec_lane_eco_changes.svg
+	convert $(BUILD)/pictures/lec_lane_eco_changes.svg -resize 900x -colors 8 $(BUILD)/pictures/lec_lane_eco_changes.png

@@ -6,11 +6,13 @@ synth = "build/lec_lane_eco/1_synth.v"
 def = "build/lec_lane_eco/final.def"
 gds = "build/lec_lane_eco/final.gds"
 
-# the late change on the signed-off lane: outline, pins and macros stay
+# the late change on the signed-off lane: outline, pins, macros and the
+# clock tree stay, and the limit flops join the tree as new sinks
 [frozen]
 start = "build/lec_lane/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the edge-bias limit is an ECO on the routed lane, which keeps its outline, pins and macros"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_limit*"]
+reason = "the edge-bias limit is an ECO on the routed lane, which keeps its outline, pins, macros and clock tree; its 15 limit flops are new sinks on the bias register's branch"
 
 # fewer than 5% of the lane's cells may be added, removed, resized or moved
 [[goal]]

@@ -3,7 +3,7 @@ design = "designs/lec_top_eco.json"
 
 [files]
 synth = "build/lec_top/1_synth.v"
-def = "build/lec_top/final.def"
+def = "build/lec_top_eco/final.def"
 gds = "build/lec_top_eco/final.gds"
 
 # the top's layout is not changed by the late change; only its GDS takes the
