@@ -297,4 +297,4 @@ signoff:
 	$(MAKE) eco eco-views $(ECO_TOP)/final.gds
 	$(MAKE) signoff-lec_lane_eco
 	$(MAKE) signoff-lec_top_eco
-	$(MAKE) -k checks checks-bad
+	$(MAKE) -k checks checks-bad checks-eco

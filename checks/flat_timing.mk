@@ -7,8 +7,12 @@ FLAT_CORNERS = SS FF
 FLAT_INPUTS ?= signoff
 LANES = u_lane0 u_lane1 u_lane2 u_lane3
 
-flat_netlist = $(if $(filter flow,$(FLAT_INPUTS)),$(BUILD)/$(1)/final.v,$(BUILD)/signoff/$(1)/layout/final.v)
-flat_spef = $(if $(filter flow,$(FLAT_INPUTS)),$(BUILD)/$(1)/final.spef,$(BUILD)/signoff/$(1)/parasitics/$(2).spef)
+# a level's layout folder and sign-off run, unless FLAT_LAYOUT_level or
+# FLAT_RUN_level names another
+flat_layout = $(or $(FLAT_LAYOUT_$(1)),$(BUILD)/$(1))
+flat_run = $(or $(FLAT_RUN_$(1)),$(BUILD)/signoff/$(1))
+flat_netlist = $(if $(filter flow,$(FLAT_INPUTS)),$(call flat_layout,$(1))/final.v,$(call flat_run,$(1))/layout/final.v)
+flat_spef = $(if $(filter flow,$(FLAT_INPUTS)),$(call flat_layout,$(1))/final.spef,$(call flat_run,$(1))/parasitics/$(2).spef)
 FLAT_NETLISTS = $(foreach level,$(LEVELS),$(call flat_netlist,$(level)))
 flat_parasitics = top $(call flat_spef,lec_top,$(1)) u_density $(call flat_spef,lec_density,$(1)) \
   $(foreach lane,$(LANES),$(lane) $(if $(and $(2),$(filter u_lane0,$(lane))),$(2),$(call flat_spef,lec_lane,$(1))))
@@ -23,7 +27,7 @@ flat_timing = mkdir -p $(dir $(3)) && rm -f $(3) && \
 flat_mode = $(firstword $(subst -, ,$*))
 flat_corner = $(lastword $(subst -, ,$*))
 
-.PHONY: check-flat-timing check-flat-timing-bad
+.PHONY: check-flat-timing check-flat-timing-bad check-flat-timing-eco
 check-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),check-flat-timing-$(mode)-$(corner)))
 
 check-flat-timing-%: THREADS = 4
@@ -32,7 +36,14 @@ check-flat-timing-%: FORCE
 	  echo "check-flat-timing: no mode and corner in '$*'"; exit 1; fi
 	$(call flat_timing,$(flat_mode),$(flat_corner),$(FLAT_DIR)/$(flat_mode)_$(flat_corner).txt) \
 	  && tail -n 1 $(FLAT_DIR)/$(flat_mode)_$(flat_corner).txt \
-	  || { tail -n 1 $(FLAT_DIR)/$(flat_mode)_$(flat_corner).txt; exit 1; }
+	  || { grep '^FAIL  missing input' $(FLAT_DIR)/$(flat_mode)_$(flat_corner).txt; \
+	       tail -n 1 $(FLAT_DIR)/$(flat_mode)_$(flat_corner).txt; exit 1; }
+
+# every mode and corner again with the changed lane, from the ECO's sign-off
+# runs of the lane and the top
+check-flat-timing-eco:
+	@$(MAKE) --no-print-directory check-flat-timing $(ECO_CHECK_SETTINGS) FLAT_DIR=$(CHECKS_ECO)/flat_timing \
+	  FLAT_LAYOUT_lec_lane=$(ECO_LANE) FLAT_RUN_lec_lane=$(ECO_LANE_RUN) FLAT_RUN_lec_top=$(ECO_TOP_RUN)
 
 # the same check with the out_valid net of u_lane0 loaded 10,000 times over
 FLAT_BAD_DIR = $(FLAT_DIR)/bad

@@ -2,8 +2,11 @@
 FOUR_STATE_DIR = $(BUILD)/checks/four_state
 FOUR_STATE_BAD_DIR = $(BUILD)/checks/four_state_bad
 FOUR_STATE_BENCH = checks/four_state/bench.sv
-FOUR_STATE_MACROS = $(sort $(wildcard rtl/macros/*.sv))
-FOUR_STATE_NETLISTS = $(BUILD)/lec_density/final.v $(BUILD)/lec_lane/final.v $(BUILD)/lec_top/final.v
+FOUR_STATE_RTL_DIR ?= rtl
+FOUR_STATE_MACROS = $(sort $(wildcard $(FOUR_STATE_RTL_DIR)/macros/*.sv))
+FOUR_STATE_TOP_RTL ?= $(RTL_lec_top)
+FOUR_STATE_LANE ?= $(BUILD)/lec_lane/final.v
+FOUR_STATE_NETLISTS = $(BUILD)/lec_density/final.v $(FOUR_STATE_LANE) $(BUILD)/lec_top/final.v
 FOUR_STATE_OPTIONS = $(SIM_DEFAULT_TIMESCALE) $(SIM_THREAD_OPTIONS)
 FOUR_STATE_TIME_LIMIT = 900
 FOUR_STATE_CONTROLS = 18
@@ -11,7 +14,7 @@ four_state_controls = '^(pass[12]_ready|out_valid\[[0-3]\]|out_last\[[0-3]\]|s_a
 
 # the clock-gate wrapper instantiates the kit's gate cell, so the RTL run
 # reads the kit's cell models as well
-FOUR_STATE_RTL = $(RTL_lec_top) $(FOUR_STATE_MACROS) $(CELL_MODEL_DIR)/cells.f $(FOUR_STATE_BENCH)
+FOUR_STATE_RTL = $(FOUR_STATE_TOP_RTL) $(FOUR_STATE_MACROS) $(CELL_MODEL_DIR)/cells.f $(FOUR_STATE_BENCH)
 FOUR_STATE_NETLIST = $(CELL_MODEL_DIR)/cells.f $(FOUR_STATE_MACROS) $(FOUR_STATE_NETLISTS) $(FOUR_STATE_BENCH)
 
 # the lane's output-stage valid flop without its reset, and in a copy of the
@@ -21,7 +24,7 @@ FOUR_STATE_BAD_RTL = $(patsubst rtl/lec_lane_output.sv,$(FOUR_STATE_SPOILED),$(F
 FOUR_STATE_SPOILED_LANE = $(FOUR_STATE_BAD_DIR)/lec_lane.v
 FOUR_STATE_BAD_NETLIST = $(patsubst $(BUILD)/lec_lane/final.v,$(FOUR_STATE_SPOILED_LANE),$(FOUR_STATE_NETLIST))
 
-.PHONY: check-four-state check-four-state-rtl check-four-state-netlist check-four-state-bad
+.PHONY: check-four-state check-four-state-rtl check-four-state-netlist check-four-state-bad check-four-state-eco
 
 check-four-state: check-four-state-rtl check-four-state-netlist
 
@@ -60,6 +63,11 @@ check-four-state-rtl: $(CELL_MODEL_DIR)/cells.f
 check-four-state-netlist: $(CELL_MODEL_DIR)/cells.f
 	$(call four_state_run,netlist,$(FOUR_STATE_NETLIST),$(FOUR_STATE_OPTIONS) $(GATE_SIM_OPTIONS),$(FOUR_STATE_DIR))
 	$(call four_state_verdict,netlist,$(FOUR_STATE_DIR))
+
+# both runs again on the patched sources and the changed lane's netlist
+check-four-state-eco:
+	@$(MAKE) --no-print-directory check-four-state $(ECO_CHECK_SETTINGS) FOUR_STATE_DIR=$(CHECKS_ECO)/four_state \
+	  FOUR_STATE_RTL_DIR=$(ECO_SRC)/rtl FOUR_STATE_TOP_RTL='$(ECO_RTL_lec_top)' FOUR_STATE_LANE=$(ECO_LANE)/final.v
 
 # $(call four_state_expect_failure,name,folder) passes only if the run failed
 # on out_valid of every lane

@@ -6,11 +6,19 @@ IDLE_POWER_NETLIST_lec_lane ?= $(BUILD)/lec_lane/final.v
 IDLE_POWER_NETLIST_lec_density ?= $(BUILD)/lec_density/final.v
 IDLE_POWER_NETLIST_lec_top ?= $(BUILD)/lec_top/final.v
 idle_power_netlists = $(foreach level,$(LEVELS),$(IDLE_POWER_NETLIST_$(level)))
-IDLE_POWER_BENCH = rtl/lec_pkg.sv model/lec_model_pkg.sv tb/lec_tb_pkg.sv tb/lec_tb.sv checks/idle_power/window.sv
-IDLE_POWER_MACRO_MODELS = $(sort $(wildcard rtl/macros/*.sv))
+# the folder that holds the bench's and the memory models' sources, empty for the checkout
+IDLE_POWER_SOURCES ?=
+IDLE_POWER_BENCH = $(addprefix $(IDLE_POWER_SOURCES),rtl/lec_pkg.sv model/lec_model_pkg.sv tb/lec_tb_pkg.sv tb/lec_tb.sv) \
+  checks/idle_power/window.sv
+IDLE_POWER_MACRO_MODELS = $(sort $(wildcard $(IDLE_POWER_SOURCES)rtl/macros/*.sv))
 
-# the sign-off's own extraction where it has one, else the layout's
-idle_power_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(IDLE_POWER_CORNER).spef) $(BUILD)/$(1)/final.spef)
+# the sign-off's own extraction where it has one, else the layout's; a level's
+# run and layout folder are its own unless IDLE_POWER_SIGNOFF_level or
+# IDLE_POWER_LAYOUT_level names another
+idle_power_signoff = $(or $(IDLE_POWER_SIGNOFF_$(1)),$(BUILD)/signoff/$(1))
+idle_power_layout = $(or $(IDLE_POWER_LAYOUT_$(1)),$(BUILD)/$(1))
+idle_power_spef = $(firstword $(wildcard $(call idle_power_signoff,$(1))/parasitics/$(IDLE_POWER_CORNER).spef) \
+  $(call idle_power_layout,$(1))/final.spef)
 IDLE_POWER_PARASITICS = top $(call idle_power_spef,lec_top) u_density $(call idle_power_spef,lec_density) \
   $(foreach lane,0 1 2 3,u_lane$(lane) $(call idle_power_spef,lec_lane))
 
@@ -21,7 +29,7 @@ IDLE_POWER_WINDOW_load = +window_skip_ns=1000 +window_ns=3000
 IDLE_POWER_WINDOW_rest = +window_skip_ns=500 +window_ns=3000
 IDLE_POWER_WINDOW_run = +window_skip_ns=0 +window_ns=0
 
-.PHONY: check-idle-power check-idle-power-bad
+.PHONY: check-idle-power check-idle-power-bad check-idle-power-eco
 
 # the list is rewritten only when it changes, so that an edit here reruns nothing
 $(IDLE_POWER)/gate.f: checks/idle_power.mk
@@ -61,6 +69,13 @@ $(IDLE_POWER)/%.power.tsv: $(IDLE_POWER)/%.vcd checks/idle_power/power.tcl $(idl
 
 check-idle-power: $(foreach window,load rest,$(IDLE_POWER)/$(window).power.tsv $(IDLE_POWER)/$(window).activity.txt)
 	@$(PYTHON_EXE) checks/idle_power/report.py $(IDLE_POWER) $(IDLE_POWER_LIMIT)
+
+# both windows again with the changed lane and the patched sources
+IDLE_POWER_ECO = IDLE_POWER=$(CHECKS_ECO)/idle_power IDLE_POWER_NETLIST_lec_lane=$(ECO_LANE)/final.v \
+  IDLE_POWER_SOURCES=$(ECO_SRC)/ IDLE_POWER_SIGNOFF_lec_lane=$(ECO_LANE_RUN) IDLE_POWER_SIGNOFF_lec_top=$(ECO_TOP_RUN) \
+  IDLE_POWER_LAYOUT_lec_lane=$(ECO_LANE)
+check-idle-power-eco:
+	@$(MAKE) --no-print-directory check-idle-power $(ECO_CHECK_SETTINGS) $(IDLE_POWER_ECO)
 
 # the same check on a lane whose root clock gate is held open must fail on the ratio
 IDLE_POWER_BAD = $(IDLE_POWER)/bad

@@ -20,8 +20,12 @@ POWER_GRID_SCOPE_lec_top = lec_tb/dut
 # the kit leaves M8 and M9 without resistance; these are its extraction rules' values
 POWER_GRID_UPPER_RC = M8 8.4e-3 M9 8.9e-3
 
+# a partition's views and a level's sign-off run are its own unless
+# POWER_GRID_VIEWS_level or POWER_GRID_SIGNOFF_level names another
+power_grid_views = $(or $(POWER_GRID_VIEWS_$(1)),$(BUILD)/$(1)/views)
+power_grid_signoff = $(or $(POWER_GRID_SIGNOFF_$(1)),$(BUILD)/signoff/$(1))
 power_grid_libs = $(call cell_libs,$(POWER_GRID_CORNER)) $(MACRO_LIBS) \
-  $(if $(filter lec_top,$(1)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(part)_$(POWER_GRID_CORNER).lib))
+  $(if $(filter lec_top,$(1)),$(foreach part,$(PARTITIONS),$(call power_grid_views,$(part))/$(part)_$(POWER_GRID_CORNER).lib))
 power_grid_inputs = $(POWER_GRID_ODB_$(1)) $(call power_grid_libs,$(1)) $(call idle_power_spef,$(1)) \
   $(POWER_GRID_VCD) signoff/$(1).limits.toml checks/power_grid/grid.tcl checks/power_grid/limits.py
 
@@ -38,14 +42,14 @@ power_grid_solve = mkdir -p $(basename $(3)) && rm -f $(3) && \
   || { grep -E '^(Error|\[ERROR)' $(basename $(3)).log | tail -5; rm -f $(3); exit 1; }
 
 POWER_GRID_REPORT_lec_lane = --flat $(POWER_GRID_FLAT) --flat-instance u_lane0 \
-  --against $(BUILD)/signoff/lec_lane/report.json \
+  --against $(call power_grid_signoff,lec_lane)/report.json \
   --against-result $(POWER_GRID)/lec_lane_command.tsv --against-log $(POWER_GRID)/lec_lane_command.log
 POWER_GRID_REPORT_lec_density = --flat $(POWER_GRID_FLAT) --flat-instance u_density
 POWER_GRID_REPORT_lec_top = --flat $(POWER_GRID_FLAT) --blocks $(POWER_GRID)/blocks.tsv
 power_grid_report = $(PYTHON_EXE) checks/power_grid/report.py $(1) $(2).tsv $(2).log signoff/$(1).limits.toml $(2).txt --window $(POWER_GRID_WINDOW) \
   $(POWER_GRID_REPORT_$(1))
 
-.PHONY: check-power-grid check-power-grid-bad
+.PHONY: check-power-grid check-power-grid-bad check-power-grid-eco
 
 $(POWER_GRID)/%.tsv: THREADS = 4
 $(POWER_GRID)/%.tsv: $$(call power_grid_inputs,$$*)
@@ -63,9 +67,9 @@ $(POWER_GRID)/blocks.tsv: $(POWER_GRID_FLAT) checks/power_grid/blocks.py checks/
 
 # the lane again with the sign-off command's own instance powers, to set the grid solve against its figures
 $(POWER_GRID)/lec_lane_command.tsv: THREADS = 4
-$(POWER_GRID)/lec_lane_command.tsv: $(call power_grid_inputs,lec_lane) $(BUILD)/signoff/lec_lane/power/instances.tsv
+$(POWER_GRID)/lec_lane_command.tsv: $(call power_grid_inputs,lec_lane) $(call power_grid_signoff,lec_lane)/power/instances.tsv
 	@echo "power grid of lec_lane at the command's powers: $(basename $@).log"
-	@$(call power_grid_solve,lec_lane,$(POWER_GRID_ODB_lec_lane),$@,POWER_TABLE=$(BUILD)/signoff/lec_lane/power/instances.tsv)
+	@$(call power_grid_solve,lec_lane,$(POWER_GRID_ODB_lec_lane),$@,POWER_TABLE=$(call power_grid_signoff,lec_lane)/power/instances.tsv)
 
 check-power-grid: $(foreach level,$(POWER_GRID_LEVELS),$(POWER_GRID)/$(level).tsv) $(POWER_GRID_FLAT)
 	@status=0; \
@@ -73,8 +77,19 @@ check-power-grid: $(foreach level,$(POWER_GRID_LEVELS),$(POWER_GRID)/$(level).ts
 	exit $$status
 
 check-power-grid-lec_lane: $(POWER_GRID)/lec_lane.tsv $(POWER_GRID)/lec_lane_command.tsv $(POWER_GRID_FLAT) \
-  $(BUILD)/signoff/lec_lane/report.json
+  $(call power_grid_signoff,lec_lane)/report.json
 	@$(call power_grid_report,lec_lane,$(POWER_GRID)/lec_lane)
+
+# The levels again with the changed lane, whose partition power the top takes
+# from the changed netlist. The lane's own grid is judged as well, since its
+# layout is the one that changed; it reads the lane's ECO sign-off run.
+POWER_GRID_ECO = POWER_GRID=$(CHECKS_ECO)/power_grid POWER_GRID_ODB_lec_lane=$(ECO_LANE)/final.odb \
+  POWER_GRID_VIEWS_lec_lane=$(ECO_LANE)/views POWER_GRID_SIGNOFF_lec_lane=$(ECO_LANE_RUN) $(IDLE_POWER_ECO)
+check-power-grid-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory check-power-grid $(ECO_CHECK_SETTINGS) $(POWER_GRID_ECO) || status=1; \
+	$(MAKE) --no-print-directory check-power-grid-lec_lane $(ECO_CHECK_SETTINGS) $(POWER_GRID_ECO) || status=1; \
+	exit $$status
 
 check-power-grid-%: $(POWER_GRID)/%.tsv $(POWER_GRID_FLAT)
 	@$(call power_grid_report,$*,$(POWER_GRID)/$*)

@@ -2,16 +2,20 @@ SCAN_DIR = $(BUILD)/checks/scan
 SCAN_BAD_DIR = $(BUILD)/checks/scan_bad
 SCAN_MODELS = $(sort $(wildcard rtl/macros/*.sv))
 
+# the lane's layout folder, its netlist and chain report
+SCAN_LANE ?= $(BUILD)/lec_lane
+scan_layout = $(if $(filter lec_lane,$(1)),$(SCAN_LANE),$(BUILD)/$(1))
+
 # top scan ports: 9:0 the top's chains, 17:10 the density partition's,
 # 8k+25:8k+18 lane k's
-scan_netlists_lec_lane = $(BUILD)/lec_lane/final.v
+scan_netlists_lec_lane = $(SCAN_LANE)/final.v
 scan_netlists_lec_density = $(BUILD)/lec_density/final.v
-scan_netlists_lec_top = $(BUILD)/lec_top/final.v $(BUILD)/lec_density/final.v $(BUILD)/lec_lane/final.v
+scan_netlists_lec_top = $(BUILD)/lec_top/final.v $(BUILD)/lec_density/final.v $(SCAN_LANE)/final.v
 scan_partitions_lec_top = u_density=$(BUILD)/lec_density/reports/scan_chains.txt:10 \
-  u_lane0=$(BUILD)/lec_lane/reports/scan_chains.txt:18 \
-  u_lane1=$(BUILD)/lec_lane/reports/scan_chains.txt:26 \
-  u_lane2=$(BUILD)/lec_lane/reports/scan_chains.txt:34 \
-  u_lane3=$(BUILD)/lec_lane/reports/scan_chains.txt:42
+  u_lane0=$(SCAN_LANE)/reports/scan_chains.txt:18 \
+  u_lane1=$(SCAN_LANE)/reports/scan_chains.txt:26 \
+  u_lane2=$(SCAN_LANE)/reports/scan_chains.txt:34 \
+  u_lane3=$(SCAN_LANE)/reports/scan_chains.txt:42
 scan_clocks_lec_lane = clk
 scan_clocks_lec_density = clk
 scan_clocks_lec_top = clk axi_clk
@@ -23,7 +27,7 @@ scan_resets_lec_top = rst_n axi_rst_n
 define scan_check
 rm -rf $(3) && mkdir -p $(3) && { \
   $(PYTHON_EXE) -B checks/scan/harness.py --level $(1) --netlist $(2) \
-    --chains $(BUILD)/$(1)/reports/scan_chains.txt --partition $(scan_partitions_$(1)) \
+    --chains $(call scan_layout,$(1))/reports/scan_chains.txt --partition $(scan_partitions_$(1)) \
     --cells $(CELL_MODEL_DIR)/cells.f --models $(SCAN_MODELS) \
     --clocks $(scan_clocks_$(1)) --resets $(scan_resets_$(1)) --out $(3) > $(3)/harness.log 2>&1; \
   echo $$? > $(3)/harness.status; \
@@ -34,12 +38,16 @@ rm -rf $(3) && mkdir -p $(3) && { \
   $(PYTHON_EXE) -B checks/scan/report.py $(3) $(4); }
 endef
 
-.PHONY: check-scan check-scan-bad $(addprefix check-scan-,$(LEVELS))
+.PHONY: check-scan check-scan-bad check-scan-eco $(addprefix check-scan-,$(LEVELS))
 
 check-scan: $(addprefix check-scan-,$(LEVELS))
 
 $(addprefix check-scan-,$(LEVELS)): check-scan-%: $(CELL_MODEL_DIR)/cells.f
 	@$(call scan_check,$*,$(scan_netlists_$*),$(SCAN_DIR)/$*,$(SCAN_DIR)/$*.txt)
+
+# every level again with the changed lane
+check-scan-eco:
+	@$(MAKE) --no-print-directory check-scan $(ECO_CHECK_SETTINGS) SCAN_DIR=$(CHECKS_ECO)/scan SCAN_LANE=$(ECO_LANE)
 
 # one lane flop is taken out of chain 3, which must then fail alone, shifting
 # a cycle early and with the other polarity

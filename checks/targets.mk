@@ -2,10 +2,15 @@ TARGETS_REPORTS = $(BUILD)/checks/targets
 TARGETS_BAD = $(BUILD)/checks/targets_bad
 TARGETS_TOP = $(filter-out $(PARTITIONS),$(LEVELS))
 target_check = $(PYTHON_EXE) -B checks/targets/$(1).py --build $(2) --top $(TARGETS_TOP) --partitions "$(PARTITIONS)"
-slvt_check = $(call target_check,slvt,$(1)) --macros "$(MACROS)" --report $(2)
-outline_check = $(call target_check,outline,$(1)) --flow flow --report $(2) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)
+# routed levels read from another folder than the build's, as level=folder,
+# and the partitions' views
+TARGETS_LAYOUTS ?=
+TARGETS_PARTITION_LEFS ?= $(PARTITION_LEFS)
+slvt_layouts = $(if $(TARGETS_LAYOUTS), $(addprefix --layout ,$(TARGETS_LAYOUTS)))
+slvt_check = $(call target_check,slvt,$(1)) --macros "$(MACROS)" --report $(2)$(slvt_layouts)
+outline_check = $(call target_check,outline,$(1)) --flow flow --report $(2) $(CELL_LEFS) $(MACRO_LEFS) $(TARGETS_PARTITION_LEFS)
 
-.PHONY: check-targets check-slvt check-outline check-targets-bad
+.PHONY: check-targets check-slvt check-outline check-targets-bad check-targets-eco
 
 # both checks run even when the first fails
 check-targets:
@@ -21,6 +26,14 @@ check-slvt:
 # die ratio of the top, partition utilization before placement, channels at the top
 check-outline:
 	$(call outline_check,$(BUILD),$(TARGETS_REPORTS)/outline.txt)
+
+# Both checks again with the changed lane's netlist, DEF and view. The ECO
+# kept the lane's floorplan, so its utilization before placement is still
+# that of the signed-off lane's 4_pdn.def.
+check-targets-eco:
+	@$(MAKE) --no-print-directory check-targets $(ECO_CHECK_SETTINGS) TARGETS_REPORTS=$(CHECKS_ECO)/targets \
+	  TARGETS_LAYOUTS=lec_lane=$(ECO_LANE) \
+	  TARGETS_PARTITION_LEFS='$(filter-out %/lec_lane.lef,$(PARTITION_LEFS)) $(ECO_LANE)/views/lec_lane.lef'
 
 # both checks on spoiled copies: SLVT cells renamed into the lane, and a stretched
 # die, a moved lane and a lane that lost half its cells

@@ -13,15 +13,21 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--partitions", required=True)
 parser.add_argument("--macros", required=True)
 parser.add_argument("--report", required=True)
+parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=FOLDER",
+                    help="a level's final.v and final.def from FOLDER rather than BUILD/LEVEL")
 arguments = parser.parse_args()
 partitions = arguments.partitions.split()
 macros = arguments.macros.split()
+if any("=" not in item for item in arguments.layout):
+    parser.error("--layout takes LEVEL=FOLDER")
+layouts = dict(item.split("=", 1) for item in arguments.layout)
 report = Report(arguments.report)
 
 
 def level_cells(level):
-    netlist_path = os.path.join(arguments.build, level, "final.v")
-    def_path = os.path.join(arguments.build, level, "final.def")
+    folder = layouts.get(level, os.path.join(arguments.build, level))
+    netlist_path = os.path.join(folder, "final.v")
+    def_path = os.path.join(folder, "final.def")
     module, instances = read_netlist(netlist_path)
     if module != level:
         raise Unreadable(f"{netlist_path} holds module {module}, not {level}")
