@@ -18,6 +18,8 @@ run   record                       level          stage    setup WNS   setup TNS
 04    04_checks_and_outline.rst    lec_density    signoff  +25.7 ps    0          +7.4 ps   0    2,708 um2
 04    04_checks_and_outline.rst    lec_top        signoff  +76.2 ps    0          +8.7 ps   0    4,056 um2
 05    05_top_grid.rst              lec_top        signoff  +61.9 ps    0          +9.9 ps   0    4,012 um2
+06    06_late_change.rst           lec_lane_eco   signoff  +29.3 ps    0          +6.7 ps   0    2,875 um2
+06    06_late_change.rst           lec_top_eco    signoff  +61.9 ps    0          +9.9 ps   0    4,012 um2
 ====  ===========================  =============  =======  ==========  =========  ========  ===  ==========
 
 Global-route overflow was zero on every routed level. Placement figures use

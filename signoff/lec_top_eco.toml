@@ -1,17 +1,12 @@
 include = "signoff/lec_top.limits.toml"
 design = "designs/lec_top_eco.json"
 
+# The late change leaves the top's layout as it was signed off: make copies
+# its database here and merges its GDS again with the changed lane.
 [files]
 synth = "build/lec_top/1_synth.v"
 def = "build/lec_top_eco/final.def"
 gds = "build/lec_top_eco/final.gds"
-
-# the top's layout is not changed by the late change; only its GDS takes the
-# changed lane
-[frozen]
-start = "build/lec_top/final.def"
-keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline"]
-reason = "the edge-bias limit changes the lanes alone, and the top keeps its routed layout"
 
 [[mode]]
 name = "func"
