@@ -24,6 +24,20 @@ lec_lane,setup_slack_ns,0.034776
 lec_lane,synth_cells,15982
 lec_lane,timed_endpoints,15802
 lec_lane,wire_length_um,102230
+lec_lane_eco,bench_pass2_shots_per_kcycle,3876
+lec_lane_eco,cell_area_um2,2875.31
+lec_lane_eco,core_area_um2,10013
+lec_lane_eco,die_area_um2,10573.4
+lec_lane_eco,eco_touched_share,0.0306197
+lec_lane_eco,excepted_endpoints,0
+lec_lane_eco,exceptions,2
+lec_lane_eco,hold_slack_ns,0.006735
+lec_lane_eco,period_ns,1
+lec_lane_eco,power_mw,38.1251
+lec_lane_eco,setup_slack_ns,0.029297
+lec_lane_eco,synth_cells,16060
+lec_lane_eco,timed_endpoints,15862
+lec_lane_eco,wire_length_um,104524
 lec_top,bench_pass2_shots_per_kcycle,3876
 lec_top,cell_area_um2,4012.11
 lec_top,core_area_um2,68172.6
@@ -37,3 +51,16 @@ lec_top,setup_slack_ns,0.061854
 lec_top,synth_cells,18161
 lec_top,timed_endpoints,18860
 lec_top,wire_length_um,206930
+lec_top_eco,bench_pass2_shots_per_kcycle,3876
+lec_top_eco,cell_area_um2,4012.11
+lec_top_eco,core_area_um2,68172.6
+lec_top_eco,die_area_um2,69315.7
+lec_top_eco,excepted_endpoints,16
+lec_top_eco,exceptions,6
+lec_top_eco,hold_slack_ns,0.009858
+lec_top_eco,max_delays_ns,3
+lec_top_eco,period_ns,1
+lec_top_eco,setup_slack_ns,0.061854
+lec_top_eco,synth_cells,18161
+lec_top_eco,timed_endpoints,18860
+lec_top_eco,wire_length_um,206930
