@@ -324,6 +324,21 @@ and without the clock port's driving cell. The GDS merges the cells' layouts,
 and at the top the partitions' GDS, under the final DEF. The kit's memories
 have no layout and stay empty cells.
 
+Late change
+-----------
+
+The edge-bias limit was put into the routed lane as an ECO, which keeps the
+lane's outline, pins, macros, grid and clock tree. The ECO stage takes the
+cones of the changed registers from a synthesis of the changed RTL, removes
+the cells that fed only the old bias register, and places each new cell at the
+mean place of the cells it connects to before legalizing it with every other
+cell locked. Timing is repaired on global routes with every old cell held
+untouched, so that only the new cells are sized and buffered, and only the
+nets on new or moved cells are routed again. The 15 limit flops are scan
+flops on the bias register's clock branch, stitched into the lane's chain 4,
+which grows to 454 flops. The lane's LEF is the same after the change, so the
+top's layout stays as it is and only its GDS takes the changed lane.
+
 Running the flow
 ----------------
 
@@ -352,7 +367,13 @@ target                          result
 ``signoff-<level>``             the sign-off command's whole run
 ``picture``                     ``build/pictures/<level>_{grid,place,route}.png``
 ``checks``, ``checks-bad``      the own checks, and each on a spoiled input
-``signoff``                     every level to GDS, its sign-off run, the checks
+``eco``, ``eco-views``          the late change on the routed lane, and its views
+``signoff-<level>_eco``         the sign-off run of the lane or top after the
+                                late change
+``checks-eco``                  the own checks after the late change
+``picture-eco``                 the changed lane, and a picture of its new cells
+``signoff``                     every level to GDS, its sign-off run, the late
+                                change and its runs, the checks
 ==============================  ==============================================
 
 ``lec_top`` needs both partitions' views, which its targets build first,

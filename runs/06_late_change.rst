@@ -139,5 +139,14 @@ Seventeen mutants of the two changed files, made by hand in a scratch copy,
 were each caught by the ``limit`` run alone. The bench step now takes about
 50 s, most of it compiling; the eleven runs take 2.5 s together.
 
+A run of ``make signoff`` from a clean checkout of commit f939908 rebuilt
+every level, the ECO and both sets of own checks, and ended without error
+with the verdicts and figures above: ``lec_lane`` and ``lec_lane_eco``
+``SIGNOFF PASS``, ``lec_density``, ``lec_top`` and ``lec_top_eco``
+``SIGNOFF OPEN`` on the rows of ``signoff/pending``, every own check passing
+on both designs, and each failing on its spoiled input. The ECO repeated
+exactly (420 cells new, 163 removed, 6 moved). ``make ci`` passed in 887 s at
+four threads beside it.
+
 Not done here: the edge-move stage keeps only 62 ps of slack, and the ECO
 took 5.5 ps of the lane's setup margin.
