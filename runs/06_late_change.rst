@@ -122,7 +122,13 @@ Inside the lane the flat run's worst setup moved from +33.7 ps to +28.7 ps, at
 partition. Flat paths between the top and the lanes, and the top's own, moved
 by up to 15.7 ps (``u_lane0`` to ``scan_out[23]``, from +65.4 to +49.8 ps; the
 top's worst from +73.7 to +68.1 ps), although the top's layout and its own
-sign-off figures are unchanged. The cause was not analysed.
+sign-off figures are unchanged. The port budgets count from a reference
+register near the mean clock arrival (``at_mean_arrival`` in the
+constraints). The fifteen new flops moved that mean by under 1 ps, enough for
+the flat run to take another reference register, in lane 2 instead of lane 0.
+Its clock arrives 5.6 ps later, and it shares less of the clock tree with
+the ports, so the reconvergence pessimism credit fell from 28.3 to 18.0 ps
+on the output paths. The paths themselves are unchanged.
 
 The bench
 ---------
