@@ -7,6 +7,7 @@ lec_density,excepted_endpoints,0
 lec_density,exceptions,2
 lec_density,hold_slack_ns,0.007405
 lec_density,period_ns,1
+lec_density,power_mw,35.4677
 lec_density,setup_slack_ns,0.025719
 lec_density,synth_cells,13419
 lec_density,timed_endpoints,15956

@@ -12,7 +12,6 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram7_64x28 = 0.5
 
 [[timing.clock]]
 name = ["clk"]
@@ -25,3 +24,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 9930

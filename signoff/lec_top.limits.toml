@@ -10,11 +10,6 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeregfile_128x64 = 1.5
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram7_64x28 = 0.5
-
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
@@ -73,3 +68,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass2_shots_per_kcycle"
 min = 3600
+
+[[goal]]
+figure = "die_area_um2"
+max = 69320
