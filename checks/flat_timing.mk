@@ -19,13 +19,37 @@ flat_parasitics = top $(call flat_spef,lec_top,$(1)) u_density $(call flat_spef,
 
 # one corner a session: $(call flat_timing,mode,corner,report,parasitics of u_lane0)
 flat_timing = mkdir -p $(dir $(3)) && rm -f $(3) && \
-  MODE=$(1) CORNER=$(2) REPORT=$(3) SDC_FILE=constraints/lec_top_$(1).sdc \
+  MODE=$(1) CORNER=$(2) REPORT=$(3) SDC_FILE=constraints/lec_top_$(1).sdc REFERENCE=$(FLAT_DIR)/reference_$(2).tsv \
   LIB_FILES="$(call cell_libs,$(2)) $(MACRO_LIBS)" NETLIST_FILES="$(FLAT_NETLISTS)" \
   PARASITICS="$(call flat_parasitics,$(2),$(4))" UNCONSTRAINED=checks/flat_timing/unconstrained.tsv \
   $(call layout,checks/flat_timing.tcl,$(basename $(3)).log)
 
 flat_mode = $(firstword $(subst -, ,$*))
 flat_corner = $(lastword $(subst -, ,$*))
+
+# The port budgets count from the top's mean clock arrival, taken once a corner
+# in a session of the top alone with the partitions' timing views, as its
+# sign-off run has it. Where the inputs are a sign-off run, the figure that run
+# logged is compared too.
+flat_views = $(foreach part,$(PARTITIONS),$(call flat_layout,$(part))/views/$(part)_$(1).lib)
+flat_facts = $(if $(filter signoff,$(FLAT_INPUTS)),$(call flat_run,lec_top)/timing/$(1)/$(2)/sta.tsv)
+
+$(FLAT_DIR)/reference_%.tsv: THREADS = 4
+$(FLAT_DIR)/reference_%.tsv: FORCE
+	@mkdir -p $(dir $@) && rm -f $@
+	@for mode in $(FLAT_MODES); do \
+	  MODE=$$mode CORNER=$* REFERENCE=$@ SDC_FILE=constraints/lec_top_$$mode.sdc \
+	  LIB_FILES="$(call cell_libs,$*) $(MACRO_LIBS) $(call flat_views,$*)" \
+	  NETLIST_FILE=$(call flat_netlist,lec_top) SPEF_FILE=$(call flat_spef,lec_top,$*) \
+	  SIGNOFF_FACTS=$(call flat_facts,$$mode,$*) \
+	  $(call layout,checks/flat_timing/reference.tcl,$(FLAT_DIR)/reference_$*_$$mode.log) \
+	  && grep '^reference arrival' $(FLAT_DIR)/reference_$*_$$mode.log \
+	  || { grep -s '^FAIL' $(FLAT_DIR)/reference_$*_$$mode.log || tail -n 3 $(FLAT_DIR)/reference_$*_$$mode.log; \
+	       rm -f $@; exit 1; }; \
+	done
+
+$(foreach corner,$(FLAT_CORNERS),$(eval \
+  $(foreach mode,$(FLAT_MODES),check-flat-timing-$(mode)-$(corner)): $(FLAT_DIR)/reference_$(corner).tsv))
 
 .PHONY: check-flat-timing check-flat-timing-bad check-flat-timing-eco
 check-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),check-flat-timing-$(mode)-$(corner)))
@@ -48,7 +72,7 @@ check-flat-timing-eco:
 # the same check with the out_valid net of u_lane0 loaded 10,000 times over
 FLAT_BAD_DIR = $(FLAT_DIR)/bad
 check-flat-timing-bad: THREADS = 4
-check-flat-timing-bad: FORCE
+check-flat-timing-bad: $(FLAT_DIR)/reference_SS.tsv FORCE
 	@mkdir -p $(FLAT_BAD_DIR)
 	python3 checks/flat_timing/spoil_spef.py $(call flat_spef,lec_lane,SS) $(FLAT_BAD_DIR)/lec_lane_SS.spef
 	@if $(call flat_timing,func,SS,$(FLAT_BAD_DIR)/func_SS.txt,$(FLAT_BAD_DIR)/lec_lane_SS.spef); then \
@@ -60,3 +84,10 @@ check-flat-timing-bad: FORCE
 .PHONY: flat-timing-comparison
 flat-timing-comparison: check-flat-timing
 	python3 checks/flat_timing/compare.py $(FLAT_DIR) $(BUILD)/signoff $(FLAT_DIR)/comparison.txt
+
+# port path slack before and after the late change, from the tables that both
+# runs leave beside their reports
+.PHONY: flat-timing-port-comparison
+flat-timing-port-comparison:
+	python3 checks/flat_timing/compare_ports.py $(FLAT_DIR) $(CHECKS_ECO)/flat_timing $(FLAT_DIR)/port_comparison.txt \
+	  --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
