@@ -42,7 +42,7 @@ SDC_lec_top ?= constraints/lec_top.sdc
 PARAMETERS_lec_lane ?=
 
 # every stage restarts from the checkpoint of the one before
-FLOW_SCRIPTS = flow/common.tcl flow/$(1).tcl tools/tools.mk $(FLOW_SETTINGS)
+FLOW_SCRIPTS = flow/common.tcl flow/$(1).tcl tools/tools.mk $(FLOW_SETTINGS) $(LEVEL_SETTINGS_$*)
 
 # top is placed with the partitions as abstracts
 ABSTRACT_CORNERS = SS TT FF
@@ -111,7 +111,7 @@ LAYOUT_ENV = LEVEL=$* RESULTS_DIR=$(BUILD)/$* REPORTS_DIR=$(BUILD)/$*/reports \
   LIB_FILES="$(call cell_libs,SS) $(MACRO_LIBS) $(if $(filter lec_top,$*),$(PARTITION_LIBS))" \
   FAST_LIB_FILES="$(call cell_libs,FF) $(MACRO_LIBS) $(if $(filter lec_top,$*),$(PARTITION_FAST_LIBS))" \
   LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter lec_top,$*),$(PARTITION_LEFS))" \
-  SDC_FILE=$(SDC_$*)
+  SDC_FILE=$(SDC_$*) FLOW_SETTINGS="$(or $(FLOW_SETTINGS),$(LEVEL_SETTINGS_$*))"
 
 define layout_stage
 @mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
@@ -168,10 +168,17 @@ $(BUILD)/%/7_cts.odb: $(BUILD)/%/sig/cts
 	$(call layout_stage,cts)
 
 $(BUILD)/%/sig/route: $(BUILD)/%/7_cts.odb FORCE
-	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,route) $(LATE_SCRIPTS) flow/$*.tcl)
+	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,route) $(LATE_SCRIPTS) flow/$*.tcl $(ROUTE_HOLD_$*))
 
 $(BUILD)/%/8_route.odb: $(BUILD)/%/sig/route
 	$(call layout_stage,route)
+	$(if $(ROUTE_HOLD_$*),$(LAYOUT_ENV) ECO_HOOK=$(ECO_HOOK) \
+	  $(call layout,$(ROUTE_HOLD_$*),$(BUILD)/$*/logs/8_route_hold.log))
+
+# The top's late settings: hold is repaired after routing, on extracted
+# parasitics, by a second step of the routing stage.
+ROUTE_HOLD_lec_top = flow/hold_route.tcl
+LEVEL_SETTINGS_lec_top = flow/lec_top_late.tcl
 
 $(BUILD)/%/sig/finish: $(BUILD)/%/8_route.odb FORCE
 	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,finish) $(LATE_SCRIPTS) flow/$*.tcl)

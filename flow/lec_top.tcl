@@ -46,12 +46,20 @@ set scan_exclude {u_core_reset.* u_axi_reset.*}
 # power grid: mesh on M8 and M9, supply pins on M9, M7 down to the
 # partitions' M6 pins; the top's own rows as in the partitions
 set supply_pin_layer M9
+# The partitions draw their supply through their M6 pins, whose current
+# the static drop analysis takes in at each pin's midpoint, on the lanes'
+# centre line (x 191.232). A VSS and VDD pair of M7 straps sits either side
+# of that line, with one more pair on each side, the M9 pair crosses it,
+# and M8 runs every 2.7 um, so that no pin midpoint is more than 1.35 um of
+# M7 from a strap of its own net.
 set straps {
   M5 0.120 0.072 5.40 2.70
   M6 0.288 0.096 5.40 2.70
-  M7 0.544 0.320 10.80 5.40
-  M8 1.600 1.000 21.60 7.56
-  M9 1.600 1.000 21.60 10.80
+  M7 0.544 0.320 10.80 6.12
+  M7 0.544 0.320 250.0 187.992
+  M7 0.544 0.320 250.0 191.448
+  M8 0.600 0.750 2.70 1.35
+  M9 1.600 1.000 21.60 14.752
 }
 # The deck wants the V6 and V8 cuts further apart than pdngen draws them.
 set strap_connections {
