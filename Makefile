@@ -283,6 +283,7 @@ clean:
 FORCE:
 -include ci.mk
 include eco.mk
+include handoff.mk
 
 # the project's own checks of what the sign-off command does not measure,
 # and each of them on a spoiled input

@@ -3,7 +3,13 @@ source [file join [file dirname [info script]] lec_margins.tcl]
 # drivers and loads
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# leave the clocks' drivers out (lec_clock_driver 0) when the timing views are written,
+# because a view counts them into every arc
+if {![info exists ::lec_clock_driver] || $::lec_clock_driver} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk axi_clk}]
+}
 
 # rst_n is asserted asynchronously into the core reset synchronizer, so its wire is
 # bounded by one clk period and has no hold check
