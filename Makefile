@@ -119,6 +119,8 @@ $(LAYOUT_ENV) $(call layout,flow/$(1).tcl,$(BUILD)/$*/logs/$(notdir $(basename $
 endef
 
 FLOORPLAN_INPUTS_lec_top = $(abstract_files)
+# the top's later stages time against the partitions' views too
+VIEW_INPUTS_lec_top = $(abstract_files)
 $(BUILD)/lec_top/sig/floorplan: $(abstract_files)
 $(BUILD)/%/sig/floorplan: $(BUILD)/%/1_synth.v FORCE
 	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,floorplan) flow/$*.tcl $(FLOORPLAN_INPUTS_$*))
@@ -139,13 +141,13 @@ $(BUILD)/%/4_pdn.odb: $(BUILD)/%/sig/pdn
 	$(call layout_stage,pdn)
 
 $(BUILD)/%/sig/gpl: $(BUILD)/%/4_pdn.odb FORCE
-	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,global_place) flow/scan_stitch.tcl flow/trace.tcl flow/$*.tcl)
+	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,global_place) flow/scan_stitch.tcl flow/trace.tcl flow/$*.tcl $(VIEW_INPUTS_$*))
 
 $(BUILD)/%/5_gpl.odb: $(BUILD)/%/sig/gpl
 	$(call layout_stage,global_place)
 
 $(BUILD)/%/sig/place: $(BUILD)/%/5_gpl.odb FORCE
-	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,detail_place) flow/$*.tcl)
+	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,detail_place) flow/$*.tcl $(VIEW_INPUTS_$*))
 
 $(BUILD)/%/6_place.odb: $(BUILD)/%/sig/place
 	$(call layout_stage,detail_place)
@@ -162,13 +164,13 @@ finish-%: $(BUILD)/%/final.odb
 gds-%: $(BUILD)/%/final.gds ;
 
 $(BUILD)/%/sig/cts: $(BUILD)/%/6_place.odb FORCE
-	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,cts) $(LATE_SCRIPTS) flow/$*.tcl)
+	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,cts) $(LATE_SCRIPTS) flow/$*.tcl $(VIEW_INPUTS_$*))
 
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/sig/cts
 	$(call layout_stage,cts)
 
 $(BUILD)/%/sig/route: $(BUILD)/%/7_cts.odb FORCE
-	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,route) $(LATE_SCRIPTS) flow/$*.tcl $(ROUTE_HOLD_$*))
+	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,route) $(LATE_SCRIPTS) flow/$*.tcl $(ROUTE_HOLD_$*) $(VIEW_INPUTS_$*))
 
 $(BUILD)/%/8_route.odb: $(BUILD)/%/sig/route
 	$(call layout_stage,route)
@@ -181,7 +183,7 @@ ROUTE_HOLD_lec_top = flow/hold_route.tcl
 LEVEL_SETTINGS_lec_top = flow/lec_top_late.tcl
 
 $(BUILD)/%/sig/finish: $(BUILD)/%/8_route.odb FORCE
-	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,finish) $(LATE_SCRIPTS) flow/$*.tcl)
+	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,finish) $(LATE_SCRIPTS) flow/$*.tcl $(VIEW_INPUTS_$*))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/sig/finish
 	$(call layout_stage,finish)

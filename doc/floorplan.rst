@@ -206,7 +206,14 @@ Power grid
 
 Each partition has rails on M1 and M2 along the rows and straps on M5 and M6,
 and its M6 straps are its supply pins. The memories' supply pins run
-horizontally on M4 and are joined to the M5 straps that cross them. The top
+horizontally on M4 and are joined to the M5 straps that cross them. Over the
+densest 3 us of the workload the drop concentrated in those M4 pin rows and
+the M5 straps over them, and most where only one M5 pair crossed a memory
+(a register file is 8.36 um wide): 1.41% in the lane at the bias table and
+1.24% in the density partition at its accumulation banks. The partitions'
+M5 straps therefore run every 2.7 um, which gives every memory at least two
+pairs, and the lane's offset keeps them clear of the bars over the memories'
+signal pin edges. The top
 has the same rails and straps in its own rows, M7 straps that cross the
 partitions' M6 pins, and a mesh on M8 and M9 whose M9 straps are the block's
 supply pins.
@@ -216,25 +223,35 @@ layer  levels       width (um)  spacing (um)  pitch (um)  offset (um)
 =====  ===========  ==========  ============  ==========  ===========
 M1     all          0.018       rails         0.54        rows
 M2     all          0.018       rails         0.54        rows
-M5     all          0.120       0.072         5.40        2.70
+M5     lane         0.120       0.072         2.70        0.936
+M5     density      0.120       0.072         2.70        2.70
+M5     top          0.120       0.072         5.40        2.70
 M6     all          0.288       0.096         5.40        2.70
-M7     top          0.544       0.320         10.80       5.40
-M8     top          1.600       1.000         21.60       7.56
-M9     top          1.600       1.000         21.60       10.80
+M7     top          0.544       0.320         10.80       6.12
+M7     top          0.544       0.320         one pair    187.992
+M7     top          0.544       0.320         one pair    191.448
+M8     top          0.600       0.750         2.70        1.35
+M9     top          1.600       1.000         21.60       14.752
 =====  ===========  ==========  ============  ==========  ===========
 
-Each pitch holds one VDD and one VSS strap, and offsets count from the core's
-lower-left corner. A lane gets ten pairs of M6 pins and about twenty pairs of
-M7 straps across it, and the density partition 32 pairs of M6 pins. The vias
-between M6 and M7 are cut at a pitch of 0.078 um, and those between M8 and M9
-at 0.114 um, because the vias that the grid generator draws by default break
-the kit's cut spacing there. M8 and M9 are given 8.4 and 8.9 mohm/um, which
-the kit's wire values leave out. The M8 offset gives both supplies a strap
-within 2 um of the core's north edge, over the north half of lane 0, which
-at an offset of 10.80 um had only VSS there. The static IR-drop limit is 1% of
-the supply in each partition and 2% at the top. It is judged on the routed
-layout by the sign-off run, and at the density partition and the top by
-``make check-power-grid`` while the sign-off command cannot run it there.
+Each pitch holds one VSS and one VDD strap, and offsets count from the core's
+lower-left corner. A lane gets ten pairs of M6 pins, and the density
+partition 27. The vias between M6 and M7 are cut at a pitch of 0.078 um, and
+those between M8 and M9 at 0.114 um, because the vias that the grid generator
+draws by default break the kit's cut spacing there. M8 and M9 are given 8.4
+and 8.9 mohm/um, which the kit's wire values leave out.
+
+The top's static drop analysis takes each partition's current in at the
+midpoint of each of its M6 pins, which for the lanes is the centre line at
+x = 191.232 um. Six M7 straps stand on that line, a VSS and VDD pair on each
+side of it and one more pair either side, so that each pin's midpoint has a
+strap of its own supply within 0.43 um of M6. The M9 pair crosses the line,
+VDD right on it, and M8 runs every 2.7 um, so that no midpoint is more than
+1.35 um of M7 from the mesh above. With the straps at the earlier offsets
+the current reached the midpoints over 1.2 um of M6 and up to 10.8 um of M7,
+and the top's drop was 3.2% (VDD) and 4.6% (VSS). The static IR-drop limit
+is 1% of the supply in each partition and 2% at the top, judged on the
+routed layout by the sign-off run.
 
 Scan chains
 -----------
@@ -298,7 +315,7 @@ after the tree from 1,753, with the memories fed beside the leaf buffer, to
 Once the tree stands, the constraints are read again, so that the port
 budgets count from the registers' mean clock arrival. Setup is repaired at
 the slow corner and hold at the fast one, both with 10 ps in hand, with both
-corners loaded. After hold repair the electrical limits are repaired again,
+corners loaded. The top repairs hold only after routing (below). After hold repair the electrical limits are repaired again,
 because a hold buffer in front of a memory's write mask bit can drive 16
 pins.
 
@@ -312,8 +329,20 @@ slave to the core clock missed hold by 240 to 330 ps.
 Partitions route on M2 to M6 and the top on M2 to M7, with a quarter of each
 layer's capacity held back for the detailed router. The partitions' views
 block M1 to M6, so top signals cross a partition on M7 only. The top repairs
-timing on its global routes in three rounds, since legalizing the repaired
-cells in its crowded column takes back part of each round's gain. After
+setup on its global routes in two rounds, since legalizing the repaired
+cells in its crowded column takes back part of each round's gain, and a
+third round took buffers off the long scan paths from the north lane and
+left them 28 ps short.
+
+The top repairs hold once, after detailed routing, on the extracted
+parasitics (``flow/hold_route.tcl``, with ``flow/lec_top_late.tcl`` holding
+the top's own margins). Before routing, the estimated clock latency of the
+top's registers was about 44 ps over the extracted one at SS and 37 ps at
+FF, and that of the partitions' clock pins 33 and 26 ps over. The estimate
+therefore put the top's registers about 10 ps late against the partitions
+at the fast corner, and repair on it buffered paths from the partitions whose
+hold the routed tree meets. The step adds hold buffers with 5 ps in hand and
+every routed cell held, and routes their nets again. After
 routing the rows are filled with filler cells only, because decaps placed
 after routing can break the spacing to wires.
 

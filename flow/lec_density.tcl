@@ -29,8 +29,10 @@ set scan_exclude {}
 
 # power grid: rails on M1 and M2, straps on M5 and M6, supply pins on M6
 set supply_pin_layer M6
+# M5 every 2.7 um, so that at least two pairs cross each memory's M4 supply
+# pins.
 set straps {
-  M5 0.120 0.072 5.40 2.70
+  M5 0.120 0.072 2.70 2.70
   M6 0.288 0.096 5.40 2.70
 }
 set strap_connections {
