@@ -73,7 +73,8 @@
       "+test=maps",
       "+test=idle",
       "+test=density",
-      "+test=random"
+      "+test=random",
+      "+test=gating"
     ]
   },
   "spec": "doc/specification.rst",

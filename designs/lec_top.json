@@ -84,7 +84,8 @@
       "+test=maps",
       "+test=idle",
       "+test=density",
-      "+test=random"
+      "+test=random",
+      "+test=gating"
     ]
   },
   "spec": "doc/specification.rst",

@@ -86,7 +86,8 @@
       "+test=idle",
       "+test=density",
       "+test=random",
-      "+test=limit"
+      "+test=limit",
+      "+test=gating"
     ]
   },
   "spec": "doc/specification.rst",

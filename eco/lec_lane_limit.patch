@@ -257,10 +257,10 @@ index c3e856b..a7db5f0 100644
    // bubble that the address stage inserts or during a stall. A shot that the
    // stall holds in stage 4 then uses its saved entry.
 diff --git a/tb/lec_tb.sv b/tb/lec_tb.sv
-index 5f93f78..14ffecb 100644
+index d151c37..7979fe9 100644
 --- a/tb/lec_tb.sv
 +++ b/tb/lec_tb.sv
-@@ -939,7 +939,7 @@ module lec_tb;
+@@ -1000,7 +1000,7 @@ module lec_tb;
      table_version[entry]++;
      reg_write(table_address(window_lane, entry), {4'h0, value});
      for (int k = 0; k < 4; k++) begin
@@ -269,7 +269,7 @@ index 5f93f78..14ffecb 100644
      end
      table_known[entry] = 1;
      table_version[entry]++;
-@@ -955,13 +955,14 @@ module lec_tb;
+@@ -1016,13 +1016,14 @@ module lec_tb;
      set_sr_gain(3, g3);
    endtask
  
@@ -286,7 +286,7 @@ index 5f93f78..14ffecb 100644
    endtask
  
    // stimulus
-@@ -1450,7 +1451,7 @@ module lec_tb;
+@@ -1511,7 +1512,7 @@ module lec_tb;
          end
        end
        for (int k = 0; k < 4; k++) begin
@@ -295,7 +295,7 @@ index 5f93f78..14ffecb 100644
        end
        note($sformatf("AXI reset trial %0d: TABLE[%0d] %s", trial, entry, (readback[0][27:0] === new_value) ? "written" : "unchanged"));
      end
-@@ -1609,7 +1610,7 @@ module lec_tb;
+@@ -1670,7 +1671,7 @@ module lec_tb;
        table_version[50]++;
        write_and_read_together(table_address(round % 4, 50), table_address((round + 1) % 4, 50), 32'(28'h0F0F0F0 + round), 32'h0FFFFFFF, "TABLE[50]");
        for (int k = 0; k < 4; k++) begin
@@ -304,7 +304,7 @@ index 5f93f78..14ffecb 100644
        end
        table_version[50]++;
        write_and_read_together(TOP_WINDOW + TOP_IRQ_ENABLE, TOP_WINDOW + TOP_IRQ_ENABLE, 32'(round % 2), 32'h7, "IRQ_ENABLE");
-@@ -2157,7 +2158,7 @@ module lec_tb;
+@@ -2218,7 +2219,7 @@ module lec_tb;
      check_counters();
    endtask
  
@@ -313,7 +313,7 @@ index 5f93f78..14ffecb 100644
  
    task automatic random_table();
      for (int e = 0; e < 64; e++) begin
-@@ -2170,6 +2171,7 @@ module lec_tb;
+@@ -2231,6 +2232,7 @@ module lec_tb;
      int rounds;
      rounds = 3;
      random_table();
@@ -321,10 +321,11 @@ index 5f93f78..14ffecb 100644
      for (int round = 0; round < rounds; round++) begin
        grid = int'(stimulus.range(8, 14));
        configure(grid, int'(stimulus.range(grid - 4, grid + 4)),
-@@ -2196,6 +2198,254 @@ module lec_tb;
+@@ -2257,7 +2259,255 @@ module lec_tb;
      end
    endtask
  
+-  // run 11: clock gates at rest and the first beats after rest
 +  // run 11: edge-bias limit
 +
 +  // A probe keeps its centre whatever its width, so that its map and
@@ -573,14 +574,15 @@ index 5f93f78..14ffecb 100644
 +    check_counters();
 +  endtask
 +
-   // main
++  // run 12: clock gates at rest and the first beats after rest
  
-   initial begin
-@@ -2268,6 +2518,7 @@ module lec_tb;
+   task automatic gate_counts(output longint counts[GATES]);
+     @(negedge clk);
+@@ -2460,6 +2710,7 @@ module lec_tb;
        "idle": test_idle();
        "density": test_density();
        "random": test_random();
 +      "limit": test_limit();
+       "gating": test_gating();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
-     if ($value$plusargs("rest_cycles=%d", rest_cycles) && rest_cycles > 0) begin

@@ -212,6 +212,20 @@ module lec_tb;
   int rest_cycles = 0;
   bit resting = 0;
 
+  // clock gates, one bit for each watched gate
+  localparam logic [GATES-1:0] TOP_ROOT = 8'b0000_0001;
+  localparam logic [GATES-1:0] DENSITY_ROOT = 8'b0000_0010;
+  localparam logic [GATES-1:0] LANE_ROOTS = 8'b0011_1100;
+  localparam logic [GATES-1:0] ENGINE_UNIT = 8'b0100_0000;
+  localparam logic [GATES-1:0] CONFIG_UNIT = 8'b1000_0000;
+  localparam logic [GATES-1:0] ROOT_GATES = TOP_ROOT | DENSITY_ROOT | LANE_ROOTS;
+  localparam logic [GATES-1:0] UNIT_GATES = ENGINE_UNIT | CONFIG_UNIT;
+  logic [GATES-1:0] gates_required = '0;
+  logic [GATES-1:0] gates_watched = '0;
+  longint gate_edges_before[GATES];
+  longint pass1_taken_cycle = -10;
+  longint pass2_taken_cycle = -10;
+
   // core reset tracking
   bit checking = 0;
   bit core_quiet = 0;
@@ -444,6 +458,7 @@ module lec_tb;
   task automatic take_pass1();
     beat_t beat;
     beat = pass1_stripe.pass1[pass1_index];
+    pass1_taken_cycle = cycle;
     if (cycle - core_reset_end_cycle < CLEAR_CYCLES) begin
       fail($sformatf("pass-1 beat taken %0d cycles after the core reset ended, during the clear", cycle - core_reset_end_cycle));
     end
@@ -490,6 +505,7 @@ module lec_tb;
     beat_t beat;
     int count;
     beat = pass2_stripe.pass2[pass2_index];
+    pass2_taken_cycle = cycle;
     count = $countones(beat.keep);
     top_shots += count;
     if (pass2_stripe.id >= figure_stripe) begin
@@ -557,6 +573,51 @@ module lec_tb;
       fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
       finish_run();
     end
+  end
+
+  // gate edge counts, read at the falling edge of clk
+
+  // The gate cell model counts the edges, so a gate in a netlist, whose cells
+  // come from the library, is left unchecked. The gating run fails on a gate
+  // that is missing from a part that runs as RTL.
+  initial begin
+    string unchecked;
+    @(negedge clk);
+    unchecked = "";
+    for (int gate = 0; gate < GATES; gate++) begin
+      gates_required[gate] = part_cells[gate] > 0;
+      gates_watched[gate] = gate_found[gate] == 1;
+      if (!gates_watched[gate]) begin
+        unchecked = {unchecked, " ", gate_names[gate]};
+      end
+    end
+    if (unchecked != "") begin
+      note($sformatf("clock gates: %0d gate cells, not checked:%s", gate_cells, unchecked));
+    end
+  end
+
+  // The root enable is true while the core reset acts, and for every beat in a
+  // port register, which a stream beat reaches on the edge that takes it.
+  always @(negedge clk) begin
+    logic [GATES-1:0] opened;
+    for (int gate = 0; gate < GATES; gate++) begin
+      opened[gate] = gate_edges[gate] != gate_edges_before[gate];
+    end
+    opened |= ~gates_watched;
+    if (core_low_edges >= 4) begin
+      for (int gate = 0; gate < GATES; gate++) begin
+        if (ROOT_GATES[gate] && !opened[gate]) begin
+          fail($sformatf("%s closed on an edge in the core reset", gate_names[gate]));
+        end
+      end
+    end
+    if (pass1_taken_cycle == cycle - 1 && !opened[DENSITY_GATE]) begin
+      fail($sformatf("%s closed on the edge after a pass-1 beat was taken", gate_names[DENSITY_GATE]));
+    end
+    if (pass2_taken_cycle == cycle - 1 && !opened[TOP_GATE]) begin
+      fail($sformatf("%s closed on the edge after a pass-2 beat was taken", gate_names[TOP_GATE]));
+    end
+    gate_edges_before = gate_edges;
   end
 
   // axi clock: reset tracking and response accounting
@@ -2196,6 +2257,137 @@ module lec_tb;
     end
   endtask
 
+  // run 11: clock gates at rest and the first beats after rest
+
+  task automatic gate_counts(output longint counts[GATES]);
+    @(negedge clk);
+    counts = gate_edges;
+  endtask
+
+  // closed gates give no edge between the two counts, open ones at least one
+  function automatic void expect_gates(longint start_counts[GATES], longint end_counts[GATES], logic [GATES-1:0] closed, logic [GATES-1:0] opened, string phase);
+    closed &= gates_watched;
+    opened &= gates_watched;
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (closed[gate] && end_counts[gate] != start_counts[gate]) begin
+        fail($sformatf("%s: %s gave %0d clock edges, expected none", phase, gate_names[gate], end_counts[gate] - start_counts[gate]));
+      end
+      if (opened[gate] && end_counts[gate] == start_counts[gate]) begin
+        fail($sformatf("%s: %s never opened", phase, gate_names[gate]));
+      end
+    end
+  endfunction
+
+  task automatic expect_rest(int cycles, string phase);
+    longint start_counts[GATES];
+    longint end_counts[GATES];
+    wait_cycles(32);
+    gate_counts(start_counts);
+    wait_cycles(cycles);
+    gate_counts(end_counts);
+    expect_gates(start_counts, end_counts, '1, '0, phase);
+  endtask
+
+  function automatic logic [GATES-1:0] lane_root(int lane);
+    return GATES'(1) << (LANE_GATE + lane);
+  endfunction
+
+  task automatic test_gating();
+    logic [63:0] pattern[$];
+    logic [63:0] probes[$];
+    stripe_data stripe;
+    longint start_counts[GATES];
+    longint end_counts[GATES];
+    longint base;
+    int grid;
+    grid = 10;
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gates_required[gate] && !gates_watched[gate]) begin
+        fail($sformatf("clock gates: %s has %0d gate cells in a part that runs as RTL, expected one", gate_names[gate], gate_found[gate]));
+      end
+    end
+
+    // the monitor checks every root gate on each edge of the reset
+    core_reset_pulse(6);
+    @(core_reset_ended);
+    while (pass1_ready !== 1'b1) begin
+      @(posedge clk);
+    end
+    expect_rest(400, "at rest after a core reset");
+
+    // a register access opens the top and the partition it goes to, and only
+    // a write opens the configuration registers
+    gate_counts(start_counts);
+    reg_write(DENSITY_WINDOW + DENSITY_GRID, grid);
+    density.grid = grid_clamp(grid);
+    gate_counts(end_counts);
+    expect_gates(start_counts, end_counts, LANE_ROOTS | ENGINE_UNIT, TOP_ROOT | DENSITY_ROOT | CONFIG_UNIT, "density GRID write");
+    gate_counts(start_counts);
+    reg_check(DENSITY_WINDOW + DENSITY_GRID, grid, 32'hF, "density GRID");
+    gate_counts(end_counts);
+    expect_gates(start_counts, end_counts, LANE_ROOTS | UNIT_GATES, TOP_ROOT | DENSITY_ROOT, "density GRID read");
+    for (int k = 0; k < 4; k++) begin
+      gate_counts(start_counts);
+      reg_write(lane_address(k, LANE_GRID), grid);
+      lanes[k].grid = grid_clamp(grid);
+      reg_check(lane_address(k, LANE_GRID), grid, 32'hF, $sformatf("lane %0d GRID", k));
+      gate_counts(end_counts);
+      expect_gates(start_counts, end_counts, (DENSITY_ROOT | LANE_ROOTS | UNIT_GATES) & ~lane_root(k), TOP_ROOT | lane_root(k), $sformatf("lane %0d GRID access", k));
+    end
+    gate_counts(start_counts);
+    set_subfield(10);
+    reg_check(TOP_WINDOW + TOP_SUBFIELD, 32'd10, 32'h1F, "SUBFIELD");
+    gate_counts(end_counts);
+    expect_gates(start_counts, end_counts, ~TOP_ROOT, TOP_ROOT, "SUBFIELD access");
+    load_default_table();
+    set_weights(3000, -1500, 1200, -900);
+    for (int k = 0; k < 4; k++) begin
+      set_sr_gain(k, 800 - 500 * k);
+    end
+    reg_write(TOP_WINDOW + TOP_IRQ_ENABLE, 32'h1);
+    expect_rest(300, "at rest after programming");
+
+    // pass 1 alone opens the density partition, but neither the lanes, the top
+    // nor the engine, which starts only after the drain
+    base = generator.stripe_base(0, grid);
+    generator.fill_columns(pattern, 0, 63, grid, base, 120);
+    generator.add_probes(probes, grid, base, 48, 4'b1111);
+    stripe = generator.shot_stripe(pattern, 1, 0);
+    stripe.pack(probes, 0, 1);
+    gate_counts(start_counts);
+    pass1_queue.push_back(stripe);
+    while (!stripe.pass1_done) begin
+      @(posedge clk);
+    end
+    gate_counts(end_counts);
+    expect_gates(start_counts, end_counts, ~DENSITY_ROOT, DENSITY_ROOT, "pass 1 alone");
+
+    // the tile is computed and sent, then everything rests with pass 2 to come
+    start_counts = end_counts;
+    wait_irq(1'b1, "tile sent", 20000);
+    gate_counts(end_counts);
+    expect_gates(start_counts, end_counts, CONFIG_UNIT, ROOT_GATES | ENGINE_UNIT, "tile computed and sent");
+    expect_rest(300, "at rest with a tile in the lanes");
+
+    // pass 2 after rest: the top opens for its first beat (monitor), every lane
+    // for its marker and shots, the density partition stays closed, and the
+    // model checks every beat that comes out
+    gate_counts(start_counts);
+    pass2_queue.push_back(stripe);
+    wait_drained();
+    gate_counts(end_counts);
+    expect_gates(start_counts, end_counts, DENSITY_ROOT | UNIT_GATES, TOP_ROOT | LANE_ROOTS, "pass 2 after rest");
+    expect_rest(400, "at rest after a stripe");
+
+    // one shot for lane 2, both passes at once after rest
+    pattern.delete();
+    generator.add_shot(pattern, 2 * 1024 + 300, generator.stripe_base(1, grid) + 500, 200, 150);
+    send(generator.shot_stripe(pattern, 1, 1));
+    wait_drained();
+    expect_rest(400, "at rest after a single shot");
+    check_counters();
+  endtask
+
   // main
 
   initial begin
@@ -2268,6 +2460,7 @@ module lec_tb;
       "idle": test_idle();
       "density": test_density();
       "random": test_random();
+      "gating": test_gating();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if ($value$plusargs("rest_cycles=%d", rest_cycles) && rest_cycles > 0) begin

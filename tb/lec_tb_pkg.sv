@@ -331,4 +331,102 @@ package lec_tb_pkg;
 
   endclass
 
+  // clock gates that the bench watches: the root gate of the top and of every
+  // partition, and two unit gates of the density partition
+  localparam int TOP_GATE = 0;
+  localparam int DENSITY_GATE = 1;
+  localparam int LANE_GATE = 2;
+  localparam int ENGINE_GATE = 6;
+  localparam int CONFIG_GATE = 7;
+  localparam int GATES = 8;
+
+  string gate_names[GATES] = '{
+    "u_core_gate",
+    "u_density.u_core_gate",
+    "u_lane0.u_root_gate",
+    "u_lane1.u_root_gate",
+    "u_lane2.u_root_gate",
+    "u_lane3.u_root_gate",
+    "u_density.u_engine_gate",
+    "u_density.u_regs.u_config_gate"
+  };
+
+  int gate_cells = 0;
+  int gate_found[GATES];
+  int part_cells[GATES];
+  longint gate_edges[GATES];
+
+  function automatic bit ends_with(string text, string tail);
+    if (tail.len() > text.len()) begin
+      return 0;
+    end
+    return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
+  function automatic bit contains(string text, string part);
+    for (int start = 0; start + part.len() <= text.len(); start++) begin
+      if (text.substr(start, start + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // partition instance of a gate with its dot, empty for the top's own gate
+  function automatic string gate_part(int gate);
+    string name;
+    name = gate_names[gate];
+    if (gate == TOP_GATE) begin
+      return "";
+    end
+    for (int index = 0; index < name.len(); index++) begin
+      if (name[index] == ".") begin
+        return name.substr(0, index);
+      end
+    end
+    return name;
+  endfunction
+
+  // A gate is known by the end of its cell's path, which a flattened design
+  // keeps in the cell's escaped name. The top's own gate sits right below the
+  // design instance.
+  function automatic int gate_match(string cell_path);
+    string tail;
+    for (int gate = 0; gate < GATES; gate++) begin
+      tail = {gate_names[gate], ".u_gate"};
+      if (gate == TOP_GATE) begin
+        tail = {".dut.", tail};
+      end
+      if (ends_with(cell_path, tail)) begin
+        return gate;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Every instance of the gate cell model registers here. A gate-level run
+  // takes a synthesized netlist's cells from the library instead, so a part of
+  // the design whose cells register runs as RTL, and then its watched gates
+  // must all be found. Cells outside every partition belong to the top.
+  function automatic int gate_index(string cell_path);
+    int gate;
+    bit in_partition;
+    gate_cells++;
+    gate = gate_match(cell_path);
+    if (gate >= 0) begin
+      gate_found[gate]++;
+    end
+    in_partition = 0;
+    for (int watched = 0; watched < GATES; watched++) begin
+      if (watched != TOP_GATE && contains(cell_path, gate_part(watched))) begin
+        part_cells[watched]++;
+        in_partition = 1;
+      end
+    end
+    if (!in_partition) begin
+      part_cells[TOP_GATE]++;
+    end
+    return gate;
+  endfunction
+
 endpackage

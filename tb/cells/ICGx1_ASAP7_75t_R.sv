@@ -15,4 +15,17 @@ module ICGx1_ASAP7_75t_R (
 
   assign GCLK = CLK & enable_latched;
 
+  // gated edges, counted for the testbench's clock-gate checks
+  int gate = -1;
+
+  initial begin
+    gate = lec_tb_pkg::gate_index($sformatf("%m"));
+  end
+
+  always @(posedge GCLK) begin
+    if (gate >= 0) begin
+      lec_tb_pkg::gate_edges[gate]++;
+    end
+  end
+
 endmodule
