@@ -5,8 +5,8 @@ The plan was reviewed before any design work, and again later on a second
 reading of the plan and the requirements. Each row gives a case that failed on
 the plan, its severity, the fix that the specification now carries (or the
 reason for none), and the testbench run or layout run that covers it. The
-rows after DR-13 are faults that the project's own checks and the late change
-found later.
+rows after DR-13 are faults that the project's own checks, the late change and
+the closure of every level found later.
 
 ======  ==========  ============================================  ============================================  ============================
 id      sever
@@ -79,4 +79,36 @@ DR-15   medium      The plan kept the edge move under 70% of      The limit acts
                     lane that stage takes 754 ps with 62 ps to    total, and the register takes the limited
                     spare, and the saturation alone, after the    bias, so stage 9 stays as routed.
                     register, took 255 ps in synthesis.
+DR-16   high        The plan fed the partitions from the top's    M7 pairs on both sides of the centre line     the top's sign-off run,
+                    M8 and M9 mesh through M7 straps at a 10.8    and one more pair either side, the M9 pair    check ir
+                    um pitch. The top's static drop analysis      across it and M8 every 2.7 um.
+                    takes each partition's current in at the
+                    midpoints of its M6 pins, on the lanes'
+                    centre line, which lay 1.2 um of M6 and up
+                    to 10.8 um of M7 from the nearest strap:
+                    3.2% (VDD) and 4.6% (VSS) against the top's
+                    2%.
+DR-17   medium      With M5 every 5.4 um, a memory 8.36 um wide   M5 every 2.7 um in both partitions, at an     ``make check-power-grid`` at
+                    met one pair of straps where it sat between   offset in the lane that keeps the straps off  the load window; the
+                    them. Over the densest 3 us of the workload   the bars over the memories' pin edges.        partitions' sign-off runs
+                    the lane dropped 1.41% and the density
+                    partition 1.24% against their 1% shares, in
+                    the memories' M4 pin rows and the M5 over
+                    them.
+DR-18   medium      The plan repaired the top's hold after the    The top repairs hold once, on the extracted   the top's sign-off run,
+                    tree and on global routes. The estimated      routes, with every routed cell held (784      check slack at FF; the flat
+                    clock latency there was 44 ps over the        buffers, almost all at the input ports,       timing check
+                    extracted one at the top's registers and 33   whose minimum budget is 0).
+                    ps over at the partitions' clock pins (SS),
+                    so repair padded paths from the density
+                    partition and the lanes for a skew that
+                    routing removes: 3,873 hold buffers, an
+                    eighth of the top's cells.
+DR-19   low         The flat timing run counted the top's port    The flat run takes the top's mean arrival as  the flat timing check
+                    budgets from a reference register near the    one number a corner, from a session of the    before and after the late
+                    mean clock arrival of every register,         top alone, and checks it against the sign-    change
+                    partitions included. A change inside a lane   off run's figure.
+                    that moved that mean by under 1 ps picked
+                    another register and moved port paths by up
+                    to 15.7 ps.
 ======  ==========  ============================================  ============================================  ============================
