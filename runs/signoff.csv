@@ -1,67 +1,69 @@
 name,figure,value
 lec_density,bench_pass2_shots_per_kcycle,3876
-lec_density,cell_area_um2,2708.07
+lec_density,cell_area_um2,2743.04
 lec_density,core_area_um2,9473.5
 lec_density,die_area_um2,9928.4
 lec_density,excepted_endpoints,0
 lec_density,exceptions,2
-lec_density,hold_slack_ns,0.007405
+lec_density,hold_slack_ns,0.009637
 lec_density,period_ns,1
-lec_density,power_mw,35.4677
-lec_density,setup_slack_ns,0.025719
+lec_density,power_mw,35.6427
+lec_density,setup_slack_ns,0.029259
 lec_density,synth_cells,13419
 lec_density,timed_endpoints,15956
-lec_density,wire_length_um,94167.5
+lec_density,wire_length_um,96440.9
 lec_lane,bench_pass2_shots_per_kcycle,3876
-lec_lane,cell_area_um2,2847.94
+lec_lane,cell_area_um2,2853.45
 lec_lane,core_area_um2,10013
 lec_lane,die_area_um2,10573.4
 lec_lane,excepted_endpoints,0
 lec_lane,exceptions,2
-lec_lane,hold_slack_ns,0.006644
+lec_lane,hold_slack_ns,0.009996
 lec_lane,period_ns,1
-lec_lane,power_mw,38.0864
-lec_lane,setup_slack_ns,0.034776
+lec_lane,power_mw,38.0989
+lec_lane,setup_slack_ns,0.058037
 lec_lane,synth_cells,15982
 lec_lane,timed_endpoints,15802
-lec_lane,wire_length_um,102230
+lec_lane,wire_length_um,102315
 lec_lane_eco,bench_pass2_shots_per_kcycle,3876
-lec_lane_eco,cell_area_um2,2875.31
+lec_lane_eco,cell_area_um2,2882.09
 lec_lane_eco,core_area_um2,10013
 lec_lane_eco,die_area_um2,10573.4
-lec_lane_eco,eco_touched_share,0.0306197
+lec_lane_eco,eco_touched_share,0.0313311
 lec_lane_eco,excepted_endpoints,0
 lec_lane_eco,exceptions,2
-lec_lane_eco,hold_slack_ns,0.006735
+lec_lane_eco,hold_slack_ns,0.00717
 lec_lane_eco,period_ns,1
-lec_lane_eco,power_mw,38.1251
-lec_lane_eco,setup_slack_ns,0.029297
+lec_lane_eco,power_mw,38.14
+lec_lane_eco,setup_slack_ns,0.025092
 lec_lane_eco,synth_cells,16060
 lec_lane_eco,timed_endpoints,15862
-lec_lane_eco,wire_length_um,104524
+lec_lane_eco,wire_length_um,104652
 lec_top,bench_pass2_shots_per_kcycle,3876
-lec_top,cell_area_um2,4012.11
+lec_top,cell_area_um2,3727.67
 lec_top,core_area_um2,68172.6
 lec_top,die_area_um2,69315.7
 lec_top,excepted_endpoints,16
 lec_top,exceptions,6
-lec_top,hold_slack_ns,0.009858
+lec_top,hold_slack_ns,0.003234
 lec_top,max_delays_ns,3
 lec_top,period_ns,1
-lec_top,setup_slack_ns,0.061854
+lec_top,power_mw,197.131
+lec_top,setup_slack_ns,0.051029
 lec_top,synth_cells,18161
 lec_top,timed_endpoints,18860
-lec_top,wire_length_um,206930
+lec_top,wire_length_um,199440
 lec_top_eco,bench_pass2_shots_per_kcycle,3876
-lec_top_eco,cell_area_um2,4012.11
+lec_top_eco,cell_area_um2,3727.67
 lec_top_eco,core_area_um2,68172.6
 lec_top_eco,die_area_um2,69315.7
 lec_top_eco,excepted_endpoints,16
 lec_top_eco,exceptions,6
-lec_top_eco,hold_slack_ns,0.009858
+lec_top_eco,hold_slack_ns,0.003234
 lec_top_eco,max_delays_ns,3
 lec_top_eco,period_ns,1
-lec_top_eco,setup_slack_ns,0.061854
+lec_top_eco,power_mw,197.296
+lec_top_eco,setup_slack_ns,0.052568
 lec_top_eco,synth_cells,18161
 lec_top_eco,timed_endpoints,18860
-lec_top_eco,wire_length_um,206930
+lec_top_eco,wire_length_um,199440
