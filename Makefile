@@ -290,7 +290,12 @@ include handoff.mk
 # the project's own checks of what the sign-off command does not measure,
 # and each of them on a spoiled input
 include $(sort $(wildcard checks/*.mk))
-OWN_CHECKS = scan four-state flat-timing idle-power targets power-grid
+# The project's grid solve (make check-power-grid) stood in for the sign-off
+# command's power and drop while the command could not run them at the
+# density partition and the top. The command now judges them at every level,
+# so the solve is kept only to look at other windows of the workload, such as
+# the densest 3 us (POWER_GRID_WINDOW=load), and is no sign-off check.
+OWN_CHECKS = scan four-state flat-timing idle-power targets
 .PHONY: checks checks-bad
 checks: $(addprefix check-,$(OWN_CHECKS))
 checks-bad: $(addprefix check-,$(addsuffix -bad,$(OWN_CHECKS)))

@@ -13,7 +13,7 @@ ECO_CHECK_SETTINGS = CELL_MODEL_DIR=$(CHECKS_ECO)/cells $(addprefix -o ,$(ECO_LA
 ECO_RTL_lec_top = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_lec_top)) \
   $(filter-out $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_lec_lane)),$(RTL_lec_lane_eco))
 
-OWN_CHECKS_ECO = scan-eco four-state-eco flat-timing-eco idle-power-eco targets-eco power-grid-eco
+OWN_CHECKS_ECO = scan-eco four-state-eco flat-timing-eco idle-power-eco targets-eco
 
 # The variants run one after another, each to its end, since they share the
 # cell models and the gate-level file list, which two makes side by side

@@ -31,7 +31,7 @@ power_grid_inputs = $(POWER_GRID_ODB_$(1)) $(call power_grid_libs,$(1)) $(call i
 
 # one solve of a level: $(call power_grid_solve,level,odb,result,further settings)
 power_grid_solve = mkdir -p $(basename $(3)) && rm -f $(3) && \
-  macro_mw="$$($(PYTHON_EXE) checks/power_grid/limits.py signoff/$(1).limits.toml macro_mw)" && \
+  macro_mw="$$($(PYTHON_EXE) checks/power_grid/limits.py signoff/$(1).limits.toml $(if $(filter lec_top,$(1)),macro_mw_if_any,macro_mw))" && \
   block_mw="$(if $(filter lec_top,$(1)),$$(tail -n +2 $(POWER_GRID)/blocks.tsv | cut -f 1,2 | tr '\t\n' '  '))" && \
   LEVEL=$(1) ODB_FILE=$(2) RESULT=$(3) OUT_DIR=$(basename $(3)) CORNER=$(POWER_GRID_CORNER) \
   SUPPLY_VOLTS=$(POWER_GRID_SUPPLY) MACRO_MW="$$macro_mw" BLOCK_MW="$$block_mw" \
@@ -58,10 +58,12 @@ $(POWER_GRID)/%.tsv: $$(call power_grid_inputs,$$*)
 
 # the top takes each partition as a block drawing its own power at its pins
 $(POWER_GRID)/lec_top.tsv: $(POWER_GRID)/blocks.tsv
-$(POWER_GRID)/blocks.tsv: $(POWER_GRID_FLAT) checks/power_grid/blocks.py checks/power_grid/limits.py signoff/lec_top.limits.toml \
+# the memories' powers are the partitions' limits
+$(POWER_GRID)/blocks.tsv: $(POWER_GRID_FLAT) checks/power_grid/blocks.py checks/power_grid/limits.py \
+  signoff/lec_lane.limits.toml signoff/lec_density.limits.toml \
   $(IDLE_POWER_NETLIST_lec_density) $(IDLE_POWER_NETLIST_lec_lane)
 	@mkdir -p $(@D)
-	@macro_mw="$$($(PYTHON_EXE) checks/power_grid/limits.py signoff/lec_top.limits.toml macro_mw)" && \
+	@macro_mw="$$($(PYTHON_EXE) checks/power_grid/limits.py signoff/lec_density.limits.toml macro_mw) $$($(PYTHON_EXE) checks/power_grid/limits.py signoff/lec_lane.limits.toml macro_mw)" && \
 	  $(PYTHON_EXE) checks/power_grid/blocks.py $< "$$macro_mw" $@ u_density $(IDLE_POWER_NETLIST_lec_density) \
 	  $(foreach lane,0 1 2 3,u_lane$(lane) $(IDLE_POWER_NETLIST_lec_lane))
 
