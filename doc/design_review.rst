@@ -96,7 +96,7 @@ DR-17   medium      With M5 every 5.4 um, a memory 8.36 um wide   M5 every 2.7 u
                     the memories' M4 pin rows and the M5 over
                     them.
 DR-18   medium      The plan repaired the top's hold after the    The top repairs hold once, on the extracted   the top's sign-off run,
-                    tree and on global routes. The estimated      routes, with every routed cell held (784      check slack at FF; the flat
+                    tree and on global routes. The estimated      routes, with every routed cell held (785      check slack at FF; the flat
                     clock latency there was 44 ps over the        buffers, almost all at the input ports,       timing check
                     extracted one at the top's registers and 33   whose minimum budget is 0).
                     ps over at the partitions' clock pins (SS),

@@ -1,0 +1,488 @@
+Ratonel-LEC integration notes
+=============================
+
+Ratonel-LEC is placed in the chip as one hard block, ``lec_top``, of
+301.32 x 230.04 um in ASAP7. It contains the top level's logic and five
+hardened partitions, the density partition ``u_density`` and the four lanes
+``u_lane0`` to ``u_lane3``, which hold the 34 SRAM macros. The core clock
+``clk`` runs at 1.0 GHz and the AXI4-Lite port on ``axi_clk`` at half of it.
+The function is given in the Ratonel-LEC specification, and the ports and
+registers in the Ratonel-LEC interface reference.
+
+The block is signed off. In the sign-off run of release 1.0, one
+``make signoff`` from a clean checkout of commit ebc1239, the sign-off command
+gave ``SIGNOFF PASS`` on the lane, the density partition and the top, and on
+the lane and the top after the late change, and no check stands pending. The
+project's own scan, four-state, flat timing, idle-power and target checks
+passed, before and after the late change. Release 1.0 is commit 9f7192a,
+which differs from ebc1239 only in the project's checks. The figures in these
+notes are from that run unless the text names another source (the run record
+*Closure: every level signed off, before and after the late change*).
+
+Placement
+---------
+
+The outline runs from (0, 0) to (301.32, 230.04) um with its origin at the
+lower-left corner, and the core lies 1.08 um inside it (the top's final DEF).
+The block was built and checked in R0. MX, MY and R180 are allowed, since
+they keep the M4 pins horizontal and the M5 pins vertical, but they swap the
+pin edges and no mirrored placement has been routed. R90, R270 and the
+rotated mirrors are not allowed, because they would turn the M4 pins north
+and south.
+
+Each signal pin centre lies 0.012 um off a multiple of 0.048 um from the
+block's origin, in y for the M4 pins and in x for the M5 pins. The width and
+the height are each 0.024 um off a multiple of 0.048 um, which puts mirrored
+pins on the same grid. The block's lower-left corner must lie on a multiple of
+0.144 um in x and 0.048 um in y from the chip's origin, where the router's
+tracks start, as the partitions lie in the top. The pins then sit on the
+chip's M4 and M5 tracks. The router finds no access to a pin off its tracks.
+
+The chip's rows must be cut back 1.08 um around the outline, the keep-out
+that the block holds around its partitions and memories. Each top port has a
+buffer between its pin and the logic behind it (electrical check of the
+sign-off run).
+
+The top routes its signals up to M7 and carries its supply grid on M7 to M9.
+The M7 straps run north to south over the partitions at a pitch of 10.80 um,
+with two more pairs beside the lanes' centre line at x = 191.232 um. The M8
+straps run east to west every 2.70 um and the M9 straps north to south at a
+pitch of 21.60 um. The top's sign-off run found 16,783 um of signal wire on
+M7 and none on M8 or M9. The chip must route nothing over the block on any
+layer from M1 to M9. Its signals reach the block only at the pins on the
+edges, and its grid only at the M9 straps.
+
+Pins
+----
+
+Pins on the west and east edges are on M4, and pins on the north and south
+edges on M5. Each pin is 0.024 um wide and 0.084 um deep, with its centre
+0.042 um inside the edge. The spans are the pin centres in the top's final
+DEF, in R0.
+
+=====  =====  ====  ======================  ==================================
+edge   layer  pins  span (um)               ports
+=====  =====  ====  ======================  ==================================
+west   M4     263   y 3.996 to 145.596      ``pass1_*``
+west   M4     263   y 166.140 to 196.572    ``pass2_*``
+east   M4     67    y 178.812 to 220.284    lane 0: ``out_data[63:0]`` and
+                                            bit 0 of ``out_valid``,
+                                            ``out_ready``, ``out_last``
+east   M4     67    y 120.732 to 162.204    lane 1: ``out_data[127:64]``, bit 1
+east   M4     67    y 62.652 to 104.124     lane 2: ``out_data[191:128]``, bit 2
+east   M4     67    y 4.668 to 46.140       lane 3: ``out_data[255:192]``, bit 3
+north  M5     117   x 4.380 to 85.308       ``s_axi_*``, ``irq``, ``axi_clk``
+                                            (x 74.556), ``axi_rst_n``
+south  M5     103   x 4.380 to 85.308       ``clk`` (x 11.004), ``rst_n``,
+                                            ``scan_en``, ``scan_in``,
+                                            ``scan_out``
+=====  =====  ====  ======================  ==================================
+
+Supplies
+--------
+
+The supply pins are the M9 straps of the block's grid, 14 for each rail, each
+1.60 um wide and running from y = 1.071 to 228.969 um. The VSS straps are
+centred at x = 15.832 + 21.60 k um and the VDD straps at x = 18.432 + 21.60 k
+um, for k = 0 to 13, in the block's coordinates in R0. A chip grid on M9 that
+continues them must keep this pitch and offset.
+
+The figures below are at the typical corner (0.70 V), where power and static
+drop are judged. The current on each rail is the power over 0.70 V.
+
+=================================  ========  ========  ==============================
+load                               power     current   source
+=================================  ========  ========  ==============================
+whole workload run                 197.1 mW  281.6 mA  power check of the top's
+                                                       sign-off run
+whole workload run, late change    197.3 mW  281.9 mA  the same after the late change
+full load, densest 3 us of the     270.2 mW  386.0 mA  idle-power check, load window
+workload                                               (cells 68.0 mW, memories
+                                                       150.2 mW), and 52.0 mW for
+                                                       the 34 memories
+idle, clocks running, no traffic   10.1 mW   14.5 mA   idle-power check, rest window
+                                                       (cells 5.74 mW, memories
+                                                       4.38 mW)
+idle, with the memory powers of    62.1 mW   88.7 mA   the idle figure and 52.0 mW
+the sign-off command                                   for the 34 memories
+=================================  ========  ========  ==============================
+
+The sign-off command adds the specification's memory powers (2.0 mW for each
+256x64, 1.5 mW for each 128x64 and 0.5 mW for each 64x28 memory, 52.0 mW in
+all) to the memories' Liberty power, and the idle-power check counts the
+memories by their Liberty power alone. Idle standard-cell power is 8.43% of
+the standard-cell power at full load, and 8.40% after the late change,
+against the specification's 15%. No dynamic or peak current has been
+analysed.
+
+The specification's static IR-drop limit is 3% of the supply on each rail. It
+is split into 2% for the top's grid and 1% for each partition's grid,
+because their drops add. The whole 3% is spent below the M9 straps, and none
+of it is left to the chip. The block's drop figures were solved with both
+rails fed at the nominal supply at all 28 M9 straps, over their full length.
+The chip's grid must therefore give the nominal supply at each M9 strap of
+both rails, and any drop in the chip's grid must come out of the chip's
+supply margin, outside the block's 3%. A grid that feeds the straps only at
+their ends can add drop along them that these figures do not hold.
+
+==================  ======  ===================  ===================
+grid                share   whole run, VDD/VSS   densest 3 us, VDD/VSS
+==================  ======  ===================  ===================
+top                 2%      0.75% / 1.04%        not recorded
+lane                1%      0.51% / 0.51%        0.51% / 0.41%
+density partition   1%      0.35% / 0.33%        0.47% / 0.45%
+top and a lane      3%      1.26% / 1.55%
+==================  ======  ===================  ===================
+
+The whole-run figures are the sign-off command's, which judges the limits
+over the whole workload run, and are the same after the late change. The
+command takes each partition's current into the top's grid at the midpoints
+of the partition's M6 supply pins. The row for the top and a lane adds the
+two worst drops, although they lie at different places. The densest-window
+figures are the project's grid solve on the partitions' grids as built (the
+run record *Closure: every level signed off, before and after the late
+change*, section Partition grids at full load). Over that window the solve
+gave the top's grid 0.72% (VSS) on the same layout, in the checkout where the
+work was done.
+
+The project's grid solve no longer judges the limits, which the sign-off
+command now checks at every level. At the lane its solve with the command's
+own instance powers reads 0.32% against the command's 0.51%, so its
+densest-window figures above may read low by as much as 37.6%.
+
+Clocks
+------
+
+=========  ==================  ========  =======  ===============================
+clock      port                func      shift    source
+=========  ==================  ========  =======  ===============================
+clk        south, x 11.004 um  1.0 ns    10.0 ns  chip
+axi_clk    north, x 74.556 um  2.0 ns    10.0 ns  clk divided by two outside the
+                                                  block
+=========  ==================  ========  =======  ===============================
+
+``axi_clk`` is divided from ``clk`` outside the block, and each rising edge
+of ``axi_clk`` at its port must coincide with a rising edge of ``clk`` at its
+port. The constraints define both clocks on their ports with rising edges at
+0 and time the paths between the domains (the request and acknowledge
+handshake between the AXI slave and the register-bus master) against the
+1,000 ps between the nearest rising edges. The divided clock must therefore
+be neither inverted nor shifted by half a ``clk`` period.
+
+The sign-off run timed the two clocks with no offset between their ports. Its
+table of endpoint slacks gives the worst path into each register, and these
+are the thinnest of the paths that it lists between the clocks:
+
+==============  ===========  ==========  ==================================================
+paths           setup at SS  hold at FF  hold path
+==============  ===========  ==========  ==================================================
+clk to axi_clk  +415.8 ps    +18.4 ps    ``u_bus_master.response_rdata[30]`` to
+                                         ``u_axi_slave.s_axi_rdata[30]``
+axi_clk to clk  +344.8 ps    +16.3 ps    ``u_axi_slave.request_wdata[23]`` to
+                                         ``u_bus_master.rb_wdata[23]``
+==============  ===========  ==========  ==================================================
+
+An ``axi_clk`` edge that reaches its port after the ``clk`` edge takes the
+offset out of the hold slack of the paths from ``clk`` into ``axi_clk``, and
+an earlier edge out of the hold slack of the paths back. No offset has been
+timed. A crossing path into a register whose worst path stays inside one
+clock is not listed, so these slacks are the most that an offset could take,
+not an allowance.
+
+Inside the block the ``axi_clk`` tree is delayed at its root by a chain of
+buffers, which brings its arrival at the AXI slave near that of ``clk`` at
+the top's registers (Floorplan and power grid, section Clock trees and
+routing). The arrivals below are the means over the top's registers of each
+clock, from which the port budgets count. The port skew is the largest
+distance of a port register from that mean, against the specification's 5%
+of the period (50 ps on ``clk``, 100 ps on ``axi_clk``). Both come from the
+clock check of the top's sign-off run.
+
+=========  ====================  ========  ========  ========  ============
+clock      port registers        SS        TT        FF        port skew,
+                                                               SS / FF
+=========  ====================  ========  ========  ========  ============
+clk        539 of the top        438.2 ps  325.3 ps  263.1 ps  5.4 / 6.1 ps
+axi_clk    124 of the AXI slave  479.8 ps  347.1 ps  269.7 ps  0.7 / 0.8 ps
+=========  ====================  ========  ========  ========  ============
+
+The flat timing check measures the insertion delay from the clock ports to
+the register clock pins through both levels, midway between the early and
+late arrival. Its means for the top agree with the sign-off run's to within
+0.05 ps.
+
+===========  ========  =========  ==========================  ==========================
+level        clock     registers  SS, min / mean / max (ps)   FF, min / mean / max (ps)
+===========  ========  =========  ==========================  ==========================
+top          clk       3,767      432.4 / 438.1 / 443.0       259.6 / 263.1 / 269.3
+top          axi_clk   128        479.3 / 479.9 / 480.6       268.9 / 269.7 / 270.5
+u_density    clk       3,530      422.8 / 427.6 / 434.4       243.4 / 251.6 / 264.3
+u_lane0      clk       3,514      417.5 / 427.2 / 432.9       244.7 / 252.8 / 263.5
+u_lane1      clk       3,514      413.5 / 423.2 / 428.8       244.6 / 252.7 / 263.4
+u_lane2      clk       3,514      416.4 / 426.1 / 431.8       244.2 / 252.3 / 263.1
+u_lane3      clk       3,514      411.9 / 421.5 / 427.2       242.7 / 250.9 / 261.6
+===========  ========  =========  ==========================  ==========================
+
+On average the partitions' boundary registers are clocked 6.2 to 13.4 ps
+earlier than the top's port registers at SS, and 11.0 to 14.2 ps earlier at
+FF. The largest difference between a boundary register and a top port
+register is 29.4 ps at SS and 26.4 ps at FF, both at ``u_lane3``. The worst
+clock slew at a register clock pin is 36.7 ps at SS and 23.5 ps at FF. The
+specification's 60 ps is judged at TT, where the sign-off runs found 27.4 ps
+at the top, 27.1 ps in the lane (36.3 ps after the late change) and 26.4 ps
+in the density partition. After the late change the lanes' means move by
+less than 0.3 ps.
+
+The port budgets count from the mean clock arrival at the block's
+registers, not from the clock pin. The chip's registers that drive or take a
+port must be clocked at the same instant as the block's port registers. The
+chip's tree must therefore reach the block's ``clk`` and ``axi_clk`` pins
+earlier than the chip's registers by the block's insertion delay. Any
+difference between the two arrivals comes out of the port budget, for setup
+when the chip's edge is early at an output or late at an input, and for hold
+the other way round.
+
+Resets
+------
+
+=============  ===========  =========================================  ==========
+port           domain       assertion and release                      least low
+=============  ===========  =========================================  ==========
+``rst_n``      core, clk    asynchronous, takes effect at the third    4 cycles
+                            rising edge of ``clk`` and ends four
+                            rising edges after the port rises
+``axi_rst_n``  AXI,         the same on ``axi_clk``                    4 cycles
+               axi_clk
+=============  ===========  =========================================  ==========
+
+Both resets are active low, and each passes through a synchronizer of its
+domain in the top, which lets the chip assert and release them at any time.
+The clock of the domain must run during its reset, because the functional
+flops take the reset synchronously. Inside the block each reset port has a
+maximum delay to its synchronizer (1,000 ps for ``rst_n``, 2,000 ps for
+``axi_rst_n``) and no hold check.
+
+A core reset alone clears the pipelines, queues, shot buffers and counters,
+returns the core registers to their reset values and lowers ``pass1_ready``,
+``pass2_ready`` and ``out_valid``. After it ends, ``pass1_ready`` stays low
+for the 128-cycle clear of the accumulation banks. The AXI domain keeps
+running, and an access that reaches the core during the reset completes with
+SLVERR and changes nothing. Software can therefore read the top's ID register
+until it completes with OKAY. An AXI reset alone clears the AXI slave and
+leaves the core running with its registers unchanged. An access that the core
+had already taken completes there, but its response is lost.
+
+After each core reset, and before the next stripe, software must write:
+
+- GRID into the density partition and the four lanes, the four weights, the
+  lanes' SR_GAIN, SUBFIELD and IRQ_ENABLE, which are back at their reset
+  values.
+- After the late change, TABLE[63] with the edge-bias limit in bits 7:0. The
+  limit register returns to 255 (no limit) while the table keeps entry 63.
+  A read of TABLE[63] returns the table entry and not the limit, and cannot
+  show that the limit was lost.
+
+The CD table keeps its contents through a core reset and is written once after
+power-up.
+
+Port budgets
+------------
+
+A budget is an external delay counted from the mean clock arrival at the
+block's registers. The maximum is the chip's share of the period. The
+minimum is 0 on all ports, and the chip's paths must meet hold with no help
+from the block. All ports, clocks included, were timed with a driver of
+``BUFx4_ASAP7_75t_R`` and a load of 10 fF (Timing budgets, section Port
+budgets). A weaker driver or a larger load must be timed again with the
+block's Liberty view.
+
+=====  ================================  ========  =========  ========
+edge   ports                             clock     func       shift
+=====  ================================  ========  =========  ========
+west   ``pass1_*``, ``pass2_*``          clk       450 ps     3,000 ps
+east   ``out_*``                         clk       400 ps     3,000 ps
+north  ``s_axi_*``, ``irq``              axi_clk   1,100 ps   3,000 ps
+south  ``scan_in``, ``scan_out``         clk       300 ps     3,000 ps
+south  ``scan_en``                       clk       held at 0  3,000 ps
+=====  ================================  ========  =========  ========
+
+The scan ports carry nothing in ``func`` and have 30% of the period there only
+so that they are timed. ``rst_n`` and ``axi_rst_n`` have no budget (see
+Resets). ``out_ready`` is not registered at the lane boundary and drives the
+load enables of the lane's output stage in the same cycle, inside its 400 ps
+budget.
+
+The worst port paths of the top's sign-off run show the margin left for the
+chip's clock offset. The input hold row comes from the run's table of
+endpoint slacks, because the run's worst hold path at FF lies inside the top.
+
+============  ======  =========  ==================================================
+check         corner  slack      path
+============  ======  =========  ==================================================
+input setup   SS      +51.0 ps   ``scan_in[24]`` to ``u_lane0/scan_in[6]``
+output setup  SS      +105.4 ps  ``u_lane0/scan_out[0]`` to ``scan_out[18]``
+input hold    FF      +6.3 ps    ``pass2_data[206]`` to ``u_ingress.skid_data[206]``
+output hold   FF      +62.2 ps   ``u_axi_slave.s_axi_rresp[1]`` to ``s_axi_rresp[1]``
+============  ======  =========  ==================================================
+
+The worst functional input is ``pass2_valid`` at +52.6 ps of setup, and the
+AXI inputs hold by +6.4 ps at FF (``s_axi_wdata[5]``). After the late change
+the worst input setup is that of ``pass2_valid``, the worst output setup is
++105.2 ps and the hold rows are unchanged.
+
+Flat timing through both levels, with the netlists and parasitics of all
+levels read together, meets setup by +29.2 ps at SS in ``func`` and hold by
++2.6 ps at FF in both modes, and by +24.5 ps and +2.6 ps after the late
+change (the project's flat timing check). Its thinnest hold path runs from
+the density partition's map output (``u_density/u_broadcast.map_data[127]``)
+into the top's ``u_broadcast.first_data[127]``, which the top's sign-off run,
+through the partition's Liberty view, puts at +3.8 ps. The check counts the
+port budgets from the top's mean clock arrival as the sign-off run gives it,
+so its port paths at the top and the density partition do not move with the
+late change.
+
+Scan
+----
+
+The block has 50 scan chains, one for each bit of ``scan_in`` and
+``scan_out``. ``scan_en`` selects shift and drives the test enable of each
+clock gate. A chain stays inside one partition and one clock domain, and the
+reset synchronizers are in no chain. The scan check of the sign-off run
+shifted each chain in simulation and found these lengths and polarities,
+which the chain reports of the layouts match.
+
+===================  ==========  ========  =====================  ==========
+scan bits            owner       clock     flops                  output
+===================  ==========  ========  =====================  ==========
+0                    top         axi_clk   124                    true
+1 to 8               top         clk       418                    true
+9                    top         clk       419                    inverted
+10 to 12, 14 to 16   density     clk       441                    inverted
+13, 17               density     clk       442                    true
+8k+18 to 8k+20,      lane k      clk       439                    inverted
+8k+23, 8k+24
+8k+21, 8k+25         lane k      clk       440                    true
+8k+22                lane k      clk       439 (454 after the     inverted
+                                           late change)           (true)
+===================  ==========  ========  =====================  ==========
+
+A scan flop drives its chain from an inverted output, and a chain of odd
+length comes out inverted at ``scan_out``.
+
+For shift, ``scan_en`` is held high, both clocks run at 100 MHz with rising
+edges aligned, and ``rst_n`` and ``axi_rst_n`` are held high. Chain 0 runs on
+``axi_clk``, which must run in shift as well. The longest chain takes 442
+shift cycles (4.42 us) before the late change and 454 (4.54 us) after it.
+Each port has 3,000 ps of the 10 ns period in shift. Capture cycles with
+``scan_en`` low are timed as the ``func`` mode. The transition of ``scan_en``
+between shift and capture is not timed at any level, and the test program
+must let it settle before the next clock edge, for example by holding the
+clocks while it changes.
+
+Views and estimates
+-------------------
+
+The views are abstracts and extractions of the routed layouts at three corners
+of the kit's cells: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+0 C).
+
+====================  ==========  ==================================================
+view                  corners     standing
+====================  ==========  ==================================================
+memories              TT only     The kit gives the three memories a typical view
+                                  only, derated by 10% early and late in place of
+                                  the 5% of other cells. Any path through a
+                                  memory is an estimate at SS and FF.
+partitions' Liberty   SS, TT, FF  Written from the routed parasitics without the
+                                  clock port's driving cell. The top's sign-off
+                                  run timed the partitions through these views.
+top's Liberty         SS, TT, FF  The top with the partitions read as their Liberty
+                                  views. Against flat timing of the handed-off
+                                  netlists at its 1,968 port arcs it differs by
+                                  at most 3.6 ps at SS and 2.0 ps at FF, before
+                                  and after the late change, where it is
+                                  pessimistic on the clock to ``scan_out``. The
+                                  reset inputs, bounded by a maximum delay that
+                                  leaves out the clock tree, are held in the
+                                  view as a check at the clock pin, which gives
+                                  them up to 417 ps more slack than flat.
+SPEF                  SS, TT, FF  The kit has one set of extraction rules, and the
+                                  files of all corners hold the same extraction.
+LEF                               A partition's LEF blocks the layers that it uses
+                                  over its outline.
+GDS                               The kit's memories have no layout and stay empty
+                                  cells. The kit has no LVS deck, and the sign-off
+                                  LVS traced metal and vias to the cells' pins.
+power and drop        TT          Memories by their typical view plus the
+                                  specification's memory powers. Estimates.
+====================  ==========  ==================================================
+
+Late change
+-----------
+
+After sign-off each edge's total bias was limited by a register that software
+loads through table entry 63 (the Ratonel-LEC specification, sections Lane and
+Late change). The change was made as an ECO on the routed lane, which keeps
+its outline, pins, macros, grid and clock tree, and the top's layout was not
+changed. Both states are handed off, and the chip's floorplan is the same for
+both.
+
+===========================  ===================  ===============================
+item                         before               after the late change
+===========================  ===================  ===============================
+lane netlist                 no ``u_limit``       15 flops, ``u_limit.upper[6:0]``
+                                                  and ``u_limit.lower[7:0]``
+lane placed cells            19,012               19,278 (429 added, 163
+                                                  removed, 12 moved)
+lane setup SS, hold FF       +58.0, +10.0 ps      +25.1, +7.2 ps
+lane power, workload run     38.10 mW             38.14 mW
+top setup SS, hold FF        +51.0, +3.2 ps       +52.6, +3.2 ps
+top power, workload run      197.1 mW             197.3 mW
+scan bits 22, 30, 38, 46     439 flops, inverted  454 flops, true
+write of TABLE[63]           entry only           entry, and bits 7:0 into the
+                                                  limit
+lane LEF, top layout and     unchanged            unchanged
+top netlist
+block GDS                    unchanged lanes      changed lanes
+===========================  ===================  ===============================
+
+No register read tells the two states apart. The ID registers are the same,
+and a read of TABLE[63] returns the table entry in both. The states can be
+told apart in two ways:
+
+- By scan. The chain on scan bit 22 holds 439 flops and comes out inverted
+  before the late change, and holds 454 flops and comes out true after it.
+- By function. With the weights and SR_GAIN at 0, write a base of 16
+  (1 AU) and a slope of 0 into the table entry of a test shot's width, write
+  TABLE[63] with bits 7:0 at 0 and run a stripe that holds that shot alone.
+  After the late change the shot leaves unchanged, and before it each edge
+  moves out by 1 AU. TABLE[63] is then written with bits 7:0 at 128 or
+  more, which sets no limit.
+
+Hand-off
+--------
+
+``make handoff`` writes the views of each level into
+``build/handoff/<state>/<level>/`` for the states ``signed`` (before the late
+change) and ``eco`` (after it). Each state has a manifest that lists
+each file with the run that made it (the commit and the source database) and
+its SHA-256 checksum.
+
+===============  ======================  ========================================
+level            ``eco`` taken from      views
+===============  ======================  ========================================
+``lec_top``      the top's database,     flat GDS with the partitions merged, LEF
+                 GDS merged with the     of the whole block (outline, pins, M9
+                 changed lane, Liberty   supply pins, obstructions), Liberty at
+                 against its views       SS, TT and FF, netlists with and without
+                                         supplies, SPEF for each corner, SDC for
+                                         each mode
+``lec_lane``     the ECO's database      GDS, LEF, Liberty at SS, TT and FF,
+                                         netlists, SPEF for each corner, SDC for
+                                         each mode, port budgets
+``lec_density``  as for ``signed``       as for ``lec_lane``
+===============  ======================  ========================================
+
+The chip needs the top's views. The partitions' views serve checks inside
+the block, and their budgets are derived in Timing budgets, section
+Partitions.
