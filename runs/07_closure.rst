@@ -103,9 +103,12 @@ top registers, axi_clk, SS / FF     434.7 / 244.5   434.1 / 243.7   432.9 / 242.
 
 The partitions' registers lie 258 ps (lane) and 305 ps (density) behind their
 clock pins at SS and 146 and 173 ps at FF (their own runs). On the extracted
-tree the partitions' registers are 2 to 9 ps later than the top's at FF, which
-suits every path from a partition into the top, and the AXI tree is 0.5 ps
-from the core tree at FF. On the estimates they were 10 to 14 ps earlier, and
+tree of that layout, with both corners loaded in one session, the
+partitions' registers were 2 to 9 ps later than the top's at FF, which suits
+every path from a partition into the top, and the AXI tree was 0.5 ps from
+the core tree at FF. (The flat check of the closed layout, which takes the
+boundary registers alone and one corner a session, finds them 11 to 14 ps
+ahead of the top's port registers at FF; see below.) On the estimates they were 10 to 14 ps earlier, and
 the AXI tree 35 ps earlier, so repair after the tree (1,230 buffers at 883
 endpoints, worst -31 ps on the AXI slave to the bus master) and on global
 routes (2,000 and 336 more, most to restore the 10 ps margin after setup
