@@ -1,5 +1,6 @@
-create_clock -name clk -period 1000 [get_ports clk]
-create_clock -name axi_clk -period 2000 [get_ports axi_clk]
+source [file join [file dirname [info script]] lec_period.tcl]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
 
 source [file join [file dirname [info script]] lec_top_common.tcl]
 set clk_outside [at_mean_arrival clk]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] lec_margins.tcl]
+source [file join [file dirname [info script]] lec_period.tcl]
 
 # drivers and loads
 set_load 10 [all_inputs]
@@ -13,11 +14,11 @@ if {![info exists ::lec_clock_driver] || $::lec_clock_driver} {
 
 # rst_n is asserted asynchronously into the core reset synchronizer, so its wire is
 # bounded by one clk period and has no hold check
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # axi_rst_n likewise into the axi reset synchronizer, bounded by one axi_clk period
-set_max_delay -ignore_clock_latency 2000 -from [get_ports axi_rst_n]
+set_max_delay -ignore_clock_latency $axi_period -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
 
 source /opt/signoff/sdc.tcl
