@@ -4,6 +4,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
 LEVELS = lec_lane lec_density lec_top
+
+# a speed grade (GRADE=1100) sets its own folder, period, sources and flavours
+GRADE ?=
+include grade.mk
 PARTITIONS = lec_lane lec_density
 
 include tools/tools.mk
@@ -11,7 +15,8 @@ include tools/tools.mk
 # kit views
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 VTS ?= RVT LVT
-cell_libs = $(foreach vt,$(VTS),\
+SYNTH_VTS ?= $(VTS)
+cell_libs = $(foreach vt,$(or $(2),$(VTS)),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -42,7 +47,7 @@ SDC_lec_top ?= constraints/lec_top.sdc
 PARAMETERS_lec_lane ?=
 
 # every stage restarts from the checkpoint of the one before
-FLOW_SCRIPTS = flow/common.tcl flow/$(1).tcl tools/tools.mk $(FLOW_SETTINGS) $(LEVEL_SETTINGS_$*)
+FLOW_SCRIPTS = flow/common.tcl flow/$(1).tcl tools/tools.mk $(FLOW_SETTINGS) $(LEVEL_SETTINGS_$*) $(GRADE_SETTINGS)
 
 # top is placed with the partitions as abstracts
 ABSTRACT_CORNERS = SS TT FF
@@ -92,12 +97,12 @@ export PLATFORM_DIR THREADS TECH_LEF DONT_USE FLOW_SETTINGS
 
 # synthesis
 $(BUILD)/%/sig/synth: FORCE
-	$(call signature,$(RTL_$*) $(SDC_$*) tools/synth.tcl tools/tools.mk $(call cell_libs,SS),"$(DONT_USE)" "$(PARAMETERS_$*)" "$(BLACKBOXES_$*)")
+	$(call signature,$(RTL_$*) $(SDC_$*) tools/synth.tcl tools/tools.mk $(call cell_libs,SS,$(SYNTH_VTS)),"$(DONT_USE)" "$(PARAMETERS_$*)" "$(BLACKBOXES_$*)" $(CLOCK_PERIOD_PS))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/sig/synth
 	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
 	DESIGN=$* RESULTS_DIR=$(BUILD)/$* REPORTS_DIR=$(BUILD)/$*/reports \
-	LIB_FILES="$(call cell_libs,SS) $(MACRO_LIBS)" \
+	LIB_FILES="$(call cell_libs,SS,$(SYNTH_VTS)) $(MACRO_LIBS)" \
 	RTL_FILES="$(RTL_$*)" BLACKBOXES="$(BLACKBOXES_$*)" PARAMETERS="$(PARAMETERS_$*)" \
 	SDC_FILE=$(SDC_$*) SDC_DIR=/opt/signoff \
 	$(call synthesize,$(BUILD)/$*/logs/1_synth.log)
@@ -111,7 +116,7 @@ LAYOUT_ENV = LEVEL=$* RESULTS_DIR=$(BUILD)/$* REPORTS_DIR=$(BUILD)/$*/reports \
   LIB_FILES="$(call cell_libs,SS) $(MACRO_LIBS) $(if $(filter lec_top,$*),$(PARTITION_LIBS))" \
   FAST_LIB_FILES="$(call cell_libs,FF) $(MACRO_LIBS) $(if $(filter lec_top,$*),$(PARTITION_FAST_LIBS))" \
   LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter lec_top,$*),$(PARTITION_LEFS))" \
-  SDC_FILE=$(SDC_$*) FLOW_SETTINGS="$(or $(FLOW_SETTINGS),$(LEVEL_SETTINGS_$*))"
+  SDC_FILE=$(SDC_$*) FLOW_SETTINGS="$(strip $(or $(FLOW_SETTINGS),$(LEVEL_SETTINGS_$*)) $(GRADE_SETTINGS))"
 
 define layout_stage
 @mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
@@ -203,7 +208,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py $$(call gds_blocks,$$*)
 # the sign-off command on the finished level, one output folder a run; the
 # top's run reads the partitions' views
 signoff-%: $(BUILD)/%/final.gds $$(if $$(filter lec_top,$$*),$$(abstract_files))
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
+	signoff run signoff/$*$(SIGNOFF_SUFFIX).toml --out $(BUILD)/signoff/$*
 
 # partition views for the top, one session a corner
 define abstract_rules

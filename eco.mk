@@ -22,6 +22,11 @@ $(ECO_SRC)/patched: $(ECO_SRC)/sig
 
 eco-src: $(ECO_SRC)/patched
 
+# a speed grade synthesizes every level from the patched copy
+ifneq ($(GRADE),)
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/sig/synth): $(ECO_SRC)/patched
+endif
+
 # the changed lane, synthesized whole for the equivalence checks and as the
 # source of the changed cones
 RTL_lec_lane_eco = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_lec_lane)) $(ECO_SRC)/rtl/lec_lane_limit.sv

@@ -49,7 +49,8 @@ set sdc_file $::env(SDC_FILE)
 set reference_file $::env(REFERENCE)
 set clock_file [file rootname $report_file]_clock.tsv
 set ports_file [file rootname $report_file]_ports.tsv
-file delete $clock_file $ports_file
+set failing_file [file rootname $report_file]_failing.tsv
+file delete $clock_file $ports_file $failing_file
 set missing {}
 foreach file [concat $libraries $netlists [dict values $parasitics] $sdc_file $reference_file] {
   if {![file readable $file]} { lappend missing $file }
@@ -201,7 +202,9 @@ foreach side {max min} word {setup hold} {
   }
 }
 
-# worst endpoint slack by the levels that a path joins
+# worst endpoint slack by the levels that a path joins, and every failing
+# endpoint in a table beside the report
+set failing_rows {}
 foreach side {max min} word {setup hold} {
   set worst [dict create]
   set failing {}
@@ -215,7 +218,10 @@ foreach side {max min} word {setup hold} {
     if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
       dict set worst $key [list $slack $start $end]
     }
-    if {$slack < 0} { lappend failing [list $slack $start $end] }
+    if {$slack < 0} {
+      lappend failing [list $slack $start $end]
+      lappend failing_rows [join [list $word [format %.2f $slack] $from $start $to $end] \t]
+    }
   }
   note ""
   note "worst $word slack by levels (ps, start, end)"
@@ -231,6 +237,13 @@ foreach side {max min} word {setup hold} {
     }
   }
 }
+
+set out [open $failing_file w]
+puts $out [join {check slack_ps start_level startpoint end_level endpoint} \t]
+if {[llength $failing_rows]} {
+  puts $out [join $failing_rows \n]
+}
+close $out
 
 # clocks at every register, no loops
 set text [string trim [captured {check_setup -verbose -no_clock -generated_clocks -loops}]]

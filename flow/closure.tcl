@@ -38,10 +38,8 @@ if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
   source $::env(LAYOUT_HOOK)
 }
 
-# a trial's settings win over these too
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-  source $::env(FLOW_SETTINGS)
-}
+# the settings files win over these too
+source_settings
 
 # setup is repaired at the slow corner and hold at the fast one, so the
 # stages after placement load both

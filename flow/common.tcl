@@ -4,10 +4,16 @@ set reports $::env(REPORTS_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/$level.tcl
 
-# a trial may change settings without touching the level's file
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-  source $::env(FLOW_SETTINGS)
+# Settings files named in FLOW_SETTINGS (a level's late settings, a speed
+# grade's, a trial's) change settings without touching the level's file.
+proc source_settings {} {
+  if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach file $::env(FLOW_SETTINGS) {
+      uplevel #0 [list source $file]
+    }
+  }
 }
+source_settings
 
 proc read_libraries {} {
   foreach lib $::env(LIB_FILES) {
