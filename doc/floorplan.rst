@@ -410,3 +410,14 @@ from the routed partitions or, with ``PARTITION_VIEWS=placed``, from their
 placements.
 ``THREADS`` sets the router's threads, and ``FLOW_SETTINGS`` names a Tcl file
 that overrides a level's settings for a trial.
+
+Speed grade 1.1 GHz
+-------------------
+
+The grade keeps every outline, pin plan, macro place and power grid of
+release 1.0, so the top's abstract (outline, signal pins and supply pins) is
+the same for both grades and the chip can take either in the same place. Timing
+the routed 1.0 levels at 909 ps showed no failing path between partitions or on
+the broadcast, and no path that a place or pin change would shorten by more
+than repair can. The grade is built by the same scripts in
+``build/grade_1100``, with its settings in ``flow/grade_1100.tcl``.

@@ -465,3 +465,47 @@ about 3,880 shots per 1,000 cycles. The specification's goal is 3,600. The
 figure ``pass2_shots_per_kcycle`` counts the pass-2 shots taken per 1,000
 cycles, from the first pass-2 beat of the second stripe to the last beat of the
 workload.
+
+Speed grade 1.1 GHz
+-------------------
+
+Release 1.1 is a speed grade of the design after the late change, for a part
+whose core clock runs at 1.1 GHz. Function, ports, registers, scan chains and
+the top's outline and pins are those of release 1.0 with the edge-bias limit.
+The grade is synthesized and laid out afresh for its clock, with no ECO, and
+release 1.0 is built and signed off unchanged beside it.
+
+=================================  ======================  ======================
+item                               release 1.0             speed grade 1.1
+=================================  ======================  ======================
+``clk`` in ``func``                1.0 ns                  0.909 ns
+``axi_clk`` in ``func``            2.0 ns                  1.818 ns
+both clocks in ``shift``           10.0 ns                 10.0 ns
+memory power for static drop       2.0, 1.5 and 0.5 mW     2.2, 1.65 and 0.55 mW
+(256x64, 128x64, 64x28)
+uncertainty (hold, setup)          8 ps, 30 ps             8 ps, 30 ps
+top port budgets                   450, 400 and 1,100 ps   450, 400 and 1,100 ps
+=================================  ======================  ======================
+
+Every other target holds at the grade as at 1.0. Static drop stays within 3%
+of each rail, 2% at the top and 1% in each partition. Idle power is at most
+15% of full load, both taken at 1.1 GHz. SLVT cells are at most 35% of the
+cells of every level and of all levels together. Throughput is at least 3,600
+pass-2 shots per 1,000 cycles, which is the same figure per cycle as at 1.0.
+
+The grade's sources are the frozen RTL with the late change's patch applied to
+a copy. Synthesis maps to RVT and LVT cells for the grade's clock as it does for
+1.0. Only the layout's setup repair may swap a cell to SLVT, on a path that
+misses at the slow corner, so SLVT cells lie on the critical paths of the
+pipelines and nowhere else. The clock trees stay in LVT. At the typical corner,
+where power is judged, a NAND2x1 leaks 1.64 nW in SLVT, against 0.16 nW in LVT
+and 0.02 nW in RVT, so 5,000 SLVT cells add about 8 uW to the idle power of a
+level, under 0.1% of a lane's full load. The idle-power check measures the
+figure at every level of the grade, and a level that passed 15% would have its
+SLVT cells with setup slack to spare swapped back by power recovery.
+
+A SLVT cell is also faster at the fast corner, so a swap shortens the early
+arrival of the paths through it. Every round of setup repair is therefore
+followed by hold repair at the fast corner, and the top repairs hold once more
+on its extracted routes after routing, as at 1.0. The hold margins are those of
+1.0.

@@ -147,3 +147,43 @@ The clock port's driving cell would be counted into every arc of a partition's
 timing view. The view is therefore written from the flow's constraints with the
 Tcl variable ``lec_clock_driver`` set to 0, which leaves that one driving cell
 out.
+
+Speed grade 1.1 GHz
+-------------------
+
+The grade's constraints are the same files, read with ``CLOCK_PERIOD_PS`` set
+to 909. ``clk`` then has a period of 909 ps, ``axi_clk`` of 1,818 ps, and the
+reset bounds of ``rst_n`` and ``axi_rst_n`` follow the periods. The top's port
+budgets are the specification's and do not change. The partitions' budgets are
+derived as for 1.0.
+
+=======================  ==============================  ==========  =========
+port                     derivation                      external    inside
+=======================  ==============================  ==========  =========
+lane ``shot_*``,         60% of the period               545 ps      334 ps
+``map_*``, ``rb_*``,
+``rst_n``
+lane ``out_*``           400 ps + 50 ps segment          450 ps      429 ps
+density ``map_*``,       60% of the period               545 ps      334 ps
+``rb_*``, ``rst_n``
+density ``pass1_*``      450 ps + 50 ps segment          500 ps      379 ps
+``scan_in``,             300 ps + 100 ps segment         400 ps      479 ps
+``scan_out``
+=======================  ==============================  ==========  =========
+
+The segments are wire and port buffer, and do not depend on the clock. The
+scan ports of the top keep 300 ps in ``func``, which still binds no path.
+Between two partitions with no top register (``map_free``) the top keeps
+909 - 30 - 2 x 334 = 211 ps of wire, against 230 ps at 1.0. On the AXI side the
+1,100 ps budget leaves 1,818 - 1,100 - 30 = 688 ps inside the top. A path from
+``axi_clk`` to ``clk`` or back is checked against the 909 ps between the
+nearest rising edges.
+
+Before the grade's layout, release 1.0's routed levels were timed at 909 ps
+(``make grade-probe``, run record 08). No path between partitions and no
+broadcast path failed. The failing endpoints were inside the partitions
+(memory reads, the lane's conflict check and the depth of the interpolation,
+bias and normalization logic) and at the top's ports (``pass2_valid`` into the
+ingress skid register, the scan outputs in ``func``). All of them lie inside
+one level, so the grade keeps 1.0's budgets by the rule above and closes each
+path in its own level.

@@ -27,6 +27,9 @@ run   record                       level          stage    setup WNS   setup TNS
 07    07_closure.rst               lec_top        signoff  +51.0 ps    0          +3.2 ps   0         0         0    3,728 um2
 07    07_closure.rst               lec_lane_eco   signoff  +25.1 ps    0          +7.2 ps   0         0         0    2,882 um2
 07    07_closure.rst               lec_top_eco    signoff  +52.6 ps    0          +3.2 ps   0         0         0    3,728 um2
+08    08_grade_plan.rst            lec_lane_eco   909 ps   -66.5 ps    -2,243 ps  n/a       n/a       n/a       n/a  2,882 um2
+08    08_grade_plan.rst            lec_density    909 ps   -61.8 ps    -4,661 ps  n/a       n/a       n/a       n/a  2,743 um2
+08    08_grade_plan.rst            lec_top_eco    909 ps   -40.8 ps    -1,597 ps  n/a       n/a       n/a       n/a  3,728 um2
 ====  ===========================  =============  =======  ==========  =========  ========  ========  ========  ===  =========
 
 Overflow is the global router's count of gcell edges over capacity after the
@@ -36,4 +39,5 @@ are the sign-off command's, with extracted parasitics. Hold TNS is zero
 wherever hold was met. The two route rows of run 07 are failed attempts: the
 top with a third round of repair on global routes, and the lane with its M5
 straps at a 2.70 um offset (two routing violations at the memories' pin
-edges).
+edges). The rows of run 08 are release 1.0's sign-off layouts timed at the
+grade's period of 909 ps, with no change to the layout.
