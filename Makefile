@@ -97,7 +97,7 @@ export PLATFORM_DIR THREADS TECH_LEF DONT_USE FLOW_SETTINGS
 
 # synthesis
 $(BUILD)/%/sig/synth: FORCE
-	$(call signature,$(RTL_$*) $(SDC_$*) tools/synth.tcl tools/tools.mk $(call cell_libs,SS,$(SYNTH_VTS)),"$(DONT_USE)" "$(PARAMETERS_$*)" "$(BLACKBOXES_$*)" $(CLOCK_PERIOD_PS))
+	$(call signature,$(RTL_$*) $(SDC_$*) tools/synth.tcl tools/tools.mk $(call cell_libs,SS,$(SYNTH_VTS)),"$(DONT_USE)" "$(PARAMETERS_$*)" "$(BLACKBOXES_$*)" $(SDC_VARIABLES))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/sig/synth
 	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
@@ -146,13 +146,13 @@ $(BUILD)/%/4_pdn.odb: $(BUILD)/%/sig/pdn
 	$(call layout_stage,pdn)
 
 $(BUILD)/%/sig/gpl: $(BUILD)/%/4_pdn.odb FORCE
-	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,global_place) flow/scan_stitch.tcl flow/trace.tcl flow/$*.tcl $(VIEW_INPUTS_$*))
+	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,global_place) flow/scan_stitch.tcl flow/trace.tcl flow/$*.tcl $(VIEW_INPUTS_$*),$(SDC_VARIABLES))
 
 $(BUILD)/%/5_gpl.odb: $(BUILD)/%/sig/gpl
 	$(call layout_stage,global_place)
 
 $(BUILD)/%/sig/place: $(BUILD)/%/5_gpl.odb FORCE
-	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,detail_place) flow/$*.tcl $(VIEW_INPUTS_$*))
+	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,detail_place) flow/$*.tcl $(VIEW_INPUTS_$*),$(SDC_VARIABLES))
 
 $(BUILD)/%/6_place.odb: $(BUILD)/%/sig/place
 	$(call layout_stage,detail_place)
@@ -169,13 +169,13 @@ finish-%: $(BUILD)/%/final.odb
 gds-%: $(BUILD)/%/final.gds ;
 
 $(BUILD)/%/sig/cts: $(BUILD)/%/6_place.odb FORCE
-	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,cts) $(LATE_SCRIPTS) flow/$*.tcl $(VIEW_INPUTS_$*))
+	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,cts) $(LATE_SCRIPTS) flow/$*.tcl $(VIEW_INPUTS_$*),$(SDC_VARIABLES))
 
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/sig/cts
 	$(call layout_stage,cts)
 
 $(BUILD)/%/sig/route: $(BUILD)/%/7_cts.odb FORCE
-	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,route) $(LATE_SCRIPTS) flow/$*.tcl $(ROUTE_HOLD_$*) $(VIEW_INPUTS_$*))
+	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,route) $(LATE_SCRIPTS) flow/$*.tcl $(ROUTE_HOLD_$*) $(VIEW_INPUTS_$*),$(SDC_VARIABLES))
 
 $(BUILD)/%/8_route.odb: $(BUILD)/%/sig/route
 	$(call layout_stage,route)
@@ -188,7 +188,7 @@ ROUTE_HOLD_lec_top = flow/hold_route.tcl
 LEVEL_SETTINGS_lec_top = flow/lec_top_late.tcl
 
 $(BUILD)/%/sig/finish: $(BUILD)/%/8_route.odb FORCE
-	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,finish) $(LATE_SCRIPTS) flow/$*.tcl $(VIEW_INPUTS_$*))
+	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,finish) $(LATE_SCRIPTS) flow/$*.tcl $(VIEW_INPUTS_$*),$(SDC_VARIABLES))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/sig/finish
 	$(call layout_stage,finish)
@@ -213,7 +213,7 @@ signoff-%: $(BUILD)/%/final.gds $$(if $$(filter lec_top,$$*),$$(abstract_files))
 # partition views for the top, one session a corner
 define abstract_rules
 $(BUILD)/$(1)/sig/abstract: $(BUILD)/$(1)/6_place.odb FORCE
-	$$(call signature,$$< $(SDC_$(1)) $(call FLOW_SCRIPTS,abstract))
+	$$(call signature,$$< $(SDC_$(1)) $(call FLOW_SCRIPTS,abstract),$(SDC_VARIABLES))
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/sig/abstract
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -233,7 +233,7 @@ define view_rules
 views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 
 $(BUILD)/$(1)/sig/views: $(BUILD)/$(1)/final.odb FORCE
-	$$(call signature,$$< $(BUILD)/$(1)/final.spef $(SDC_$(1)) $(call FLOW_SCRIPTS,views))
+	$$(call signature,$$< $(BUILD)/$(1)/final.spef $(SDC_$(1)) $(call FLOW_SCRIPTS,views),$(SDC_VARIABLES))
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/sig/views
 	@mkdir -p $(BUILD)/$(1)/views

@@ -8,7 +8,12 @@ GRADE_1100_PERIOD_PS = 909
 ifeq ($(GRADE),1100)
 BUILD = $(GRADE_1100_BUILD)
 CLOCK_PERIOD_PS = $(GRADE_1100_PERIOD_PS)
-export CLOCK_PERIOD_PS
+# The route of the top's scan ports from the south edge to the farthest lane
+# takes about 400 ps of buffered wire, which 30% of 909 ps does not leave.
+SCAN_BUDGET_PS = 150
+export CLOCK_PERIOD_PS SCAN_BUDGET_PS
+# constraint settings that the stages' signatures include
+SDC_VARIABLES = CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) SCAN_BUDGET_PS=$(SCAN_BUDGET_PS)
 
 # synthesis maps to RVT and LVT as for 1.0; layout may swap cells on
 # critical paths to SLVT

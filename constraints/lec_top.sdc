@@ -24,9 +24,9 @@ set_output_delay {*}$clk_outside -max 400 [get_ports {out_valid out_data out_las
 
 # scan chains and their enable
 set_input_delay {*}$clk_outside -min 0 [get_ports {scan_en scan_in}]
-set_input_delay {*}$clk_outside -max 300 [get_ports {scan_en scan_in}]
+set_input_delay {*}$clk_outside -max $scan_budget [get_ports {scan_en scan_in}]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out]
-set_output_delay {*}$clk_outside -max 300 [get_ports scan_out]
+set_output_delay {*}$clk_outside -max $scan_budget [get_ports scan_out]
 
 # axi4-lite slave and interrupt
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr s_axi_wvalid s_axi_wdata s_axi_wstrb s_axi_bready s_axi_arvalid s_axi_araddr s_axi_rready}]

@@ -10,7 +10,7 @@ gds = "build/grade_1100/lec_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/lec_top_func.sdc"]
-vars = { CLOCK_PERIOD_PS = "909" }
+vars = { CLOCK_PERIOD_PS = "909", SCAN_BUDGET_PS = "150" }
 
 [[mode]]
 name = "shift"
@@ -50,12 +50,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched during layout; the RTL ties the top's own scan_out bits low"
 
-# scan ports in func, at the share of the period that shift gives them
+# scan ports in func, with the grade's budget derived in doc/timing_budgets.rst
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
