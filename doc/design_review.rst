@@ -6,7 +6,9 @@ reading of the plan and the requirements. Each row gives a case that failed on
 the plan, its severity, the fix that the specification now carries (or the
 reason for none), and the testbench run or layout run that covers it. The
 rows after DR-13 are faults that the project's own checks, the late change and
-the closure of every level found later.
+the closure of every level found later. Rows DR-20 to DR-26 come from a review
+of the 1.1 GHz grade's plan, given only the requirements, the plan and the
+figures of run record 08.
 
 ======  ==========  ============================================  ============================================  ============================
 id      sever
@@ -111,4 +113,36 @@ DR-19   low         The flat timing run counted the top's port    The flat run t
                     that moved that mean by under 1 ps picked
                     another register and moved port paths by up
                     to 15.7 ps.
+DR-20   medium      At 909 ps the top's scan ports, at 30% of     The grade gives the top's scan ports 150 ps   the grade top's sign-off
+                    the period in func, bound the routes from     in func, and the partitions keep 400 ps       run, check slack; the flat
+                    the south edge to the farthest lane: release  (Timing budgets, section Speed grade 1.1      timing check
+                    1.0 at 909 ps missed 40.8 ps from the AXI     GHz).
+                    slave's last scan flop to scan_out, and the
+                    grade's first layout 76 ps from scan_in to
+                    the north lane, where the route took about
+                    400 ps.
+DR-21   medium      Nothing in the plan held SLVT to 35%. A       Synthesis maps to RVT and LVT only, and only  the targets check at the
+                    level could be swapped past it, since power   setup repair swaps to SLVT. The targets       grade
+                    recovery acts only on idle power.             check counts the share of every level and of
+                                                                  all levels at the grade.
+DR-22   medium      The plan gave no signed-off drop of 1.0.      The plan gives 1.0's drops (0.51%, 0.35%,     the grade's sign-off runs,
+                    Drop scales with the current, 1.1 times at    1.04%) and the grade's estimate (0.56%,       check ir
+                    the grade, so it passes only where 1.0 stood  0.38%, 1.15%), and keeps the grids.
+                    under 0.91% in a partition and 1.82% at the
+                    top.
+DR-23   medium      The plan gave no idle or full-load figure,    The plan gives 1.0's 5.74 mW idle and 68.3    the idle-power check at the
+                    so the margin to 15% and the weight of SLVT   mW full load, and the added leakage of 4.6    grade
+                    leakage, which does not scale with the        mW at which the ratio would pass 15%.
+                    clock, could not be judged.
+DR-24   medium      The plan's hold repair after every round of   The top repairs hold only after routing on    the grade top's sign-off
+                    setup repair contradicted the top's rule of   its extracted routes, as at 1.0, and is       run, check slack at FF; the
+                    repairing hold only after routing, whose      timed for setup after that step.              flat timing check at FF
+                    reason still holds at the grade.
+DR-25   low         The probe covered func setup at the slow      The probe's figures are marked as estimates   the grade's sign-off runs at
+                    corner only, the memory paths rest on a       where a memory is on the path, and hold is    FF; the flat timing check
+                    typical view, and the worst miss was 7.3% of  judged by the grade's own runs.
+                    the period, not under 7%.
+DR-26   low         The grade's chains are cut again from its     The number of chains, their ports and the     the scan shift check at the
+                    own placement, so they cannot be those of     500-flop limit are those of 1.0, and          grade
+                    1.0.                                          membership and order are the grade's own.
 ======  ==========  ============================================  ============================================  ============================

@@ -470,10 +470,12 @@ Speed grade 1.1 GHz
 -------------------
 
 Release 1.1 is a speed grade of the design after the late change, for a part
-whose core clock runs at 1.1 GHz. Function, ports, registers, scan chains and
-the top's outline and pins are those of release 1.0 with the edge-bias limit.
-The grade is synthesized and laid out afresh for its clock, with no ECO, and
-release 1.0 is built and signed off unchanged beside it.
+whose core clock runs at 1.1 GHz. Function, ports, registers and the top's
+outline and pins are those of release 1.0 with the edge-bias limit. The number
+of scan chains, their ports and the limit of 500 flops a chain are those of
+1.0, while the chains' membership and order come from the grade's own
+placement. The grade is synthesized and laid out afresh for its clock, with no
+ECO, and release 1.0 is built and signed off unchanged beside it.
 
 =================================  ======================  ======================
 item                               release 1.0             speed grade 1.1
@@ -497,15 +499,32 @@ The grade's sources are the frozen RTL with the late change's patch applied to
 a copy. Synthesis maps to RVT and LVT cells for the grade's clock as it does for
 1.0. Only the layout's setup repair may swap a cell to SLVT, on a path that
 misses at the slow corner, so SLVT cells lie on the critical paths of the
-pipelines and nowhere else. The clock trees stay in LVT. At the typical corner,
-where power is judged, a NAND2x1 leaks 1.64 nW in SLVT, against 0.16 nW in LVT
-and 0.02 nW in RVT, so 5,000 SLVT cells add about 8 uW to the idle power of a
-level, under 0.1% of a lane's full load. The idle-power check measures the
-figure at every level of the grade, and a level that passed 15% would have its
-SLVT cells with setup slack to spare swapped back by power recovery.
+pipelines and nowhere else. The clock trees stay in LVT. The project's targets
+check counts the SLVT share of every routed level and of all levels together.
+
+At the typical corner, where power is judged, a NAND2x1 leaks 1.64 nW in SLVT,
+against 0.16 nW in LVT and 0.02 nW in RVT, so a thousand SLVT cells add about
+2 uW. Release 1.0 idles at 5.74 mW against 68.3 mW of full load in standard
+cells (8.40%, the idle-power check on the late change's levels). Dynamic power
+in both windows rises with the clock by 1.1, and leakage does not. Added
+leakage L raises the ratio to (6.31 mW + L) / (75.1 mW + L), which passes 15%
+only for L above 4.6 mW, several hundred thousand SLVT cells even at several
+nW a cell. The idle-power check measures the figure at every level of the
+grade at 1.1 GHz.
+
+The static drop scales with the current. Release 1.0 signed off at 0.51%
+(lane), 0.35% (density partition) and 1.04% (top), which at 1.1 times the
+current give about 0.56%, 0.38% and 1.15%, inside the shares of 1%, 1% and 2%.
+The grids are kept as they are.
 
 A SLVT cell is also faster at the fast corner, so a swap shortens the early
-arrival of the paths through it. Every round of setup repair is therefore
-followed by hold repair at the fast corner, and the top repairs hold once more
-on its extracted routes after routing, as at 1.0. The hold margins are those of
-1.0.
+arrival of the paths through it. In the partitions every round of setup
+repair is followed by hold repair at the fast corner. The top repairs hold
+only once, on its extracted routes after routing, as at 1.0, because the clock
+estimates before routing put its registers late against the partitions' pins
+and hold repair on them buffers skew that routing removes. Its setup is timed
+again after that step, and the sign-off command times hold at the fast corner
+at every level and the flat check across the levels.
+
+The memory paths of the probe rest on the memories' typical view derated by
+10%, and are estimates.

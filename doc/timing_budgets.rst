@@ -171,8 +171,18 @@ density ``pass1_*``      450 ps + 50 ps segment          500 ps      379 ps
 ``scan_out``
 =======================  ==============================  ==========  =========
 
-The segments are wire and port buffer, and do not depend on the clock. The
-scan ports of the top keep 300 ps in ``func``, which still binds no path.
+The segments are wire and port buffer, and do not depend on the clock.
+
+The top's scan ports carry nothing in ``func`` and are timed there only so
+that they get hold repair. At 1.0 they had 30% of the period, 300 ps. The
+grade's first layout (run record 09) missed by 76 ps from ``scan_in`` to the
+north lane and by 63 ps from the lanes' ``scan_out`` to the south edge, with
+every other path met. The route of a scan bit from the south edge to the
+farthest lane is about 200 um, which only M7 and the top's channels carry, and
+took about 400 ps of buffered wire, four times the segment taken above. The
+grade therefore gives the top's scan ports 150 ps in ``func``
+(``SCAN_BUDGET_PS``), and the partitions keep 400 ps, now 150 ps plus a
+segment of 250 ps. In ``shift`` every port keeps 3,000 ps.
 Between two partitions with no top register (``map_free``) the top keeps
 909 - 30 - 2 x 334 = 211 ps of wire, against 230 ps at 1.0. On the AXI side the
 1,100 ps budget leaves 1,818 - 1,100 - 30 = 688 ps inside the top. A path from
