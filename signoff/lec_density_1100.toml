@@ -92,3 +92,9 @@ names = [
   "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"
 ]
 reason = "no density register is wider than 16 bits"
+
+# the partition at its own ports, where the map port's beat order shows
+[[extra_bench]]
+top = "lec_density_tb"
+files = ["build/eco_src/tb/cells/ICGx1_ASAP7_75t_R.sv", "build/eco_src/model/lec_model_pkg.sv", "build/eco_src/tb/lec_tb_pkg.sv", "build/eco_src/tb/lec_density_tb.sv"]
+plusargs = ["+test=order +seed=1", "+test=dense +seed=2", "+test=reset +seed=3"]
