@@ -20,6 +20,17 @@ handoff_budgets_signed_lec_density = signoff/lec_density.toml
 handoff_budgets_eco_lec_lane = signoff/lec_lane_eco.toml
 handoff_budgets_eco_lec_density = signoff/lec_density.toml
 
+# The 1.1 GHz grade hands off one state, its own layouts as signed off, with
+# the budgets of its own sign-off files and of its section of the document.
+HANDOFF_BUDGET_SECTION = Partitions
+ifeq ($(GRADE),1100)
+HANDOFF = build/handoff/grade_1100
+HANDOFF_STATES = signed
+handoff_budgets_signed_lec_lane = signoff/lec_lane_1100.toml
+handoff_budgets_signed_lec_density = signoff/lec_density_1100.toml
+HANDOFF_BUDGET_SECTION = Speed grade 1.1 GHz
+endif
+
 # The file whose rule writes a layout's database. The ECO top's database is
 # copied by the rule of its DEF; named itself, it would match the flow's
 # pattern rule for final.odb and start a layout run.
@@ -86,11 +97,11 @@ $(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(3)/views/$(2)_%.lib flow/manifest.py
 	$(MANIFEST) record $$@ --level $(2) --kind "liberty $$*" --source $$< \
 	  --note "written from the routed parasitics without the clock port's driver"
 
-$(HANDOFF)/$(1)/$(2)/$(2)_budgets.tsv: $(handoff_budgets_$(1)_$(2)) signoff/$(2).limits.toml doc/timing_budgets.rst \
-  flow/handoff_budgets.py flow/manifest.py
+$(HANDOFF)/$(1)/$(2)/$(2)_budgets.tsv: $(handoff_budgets_$(1)_$(2)) signoff/$(2)$(SIGNOFF_SUFFIX).limits.toml \
+  doc/timing_budgets.rst flow/handoff_budgets.py flow/manifest.py
 	@mkdir -p $$(@D)
 	python3 flow/handoff_budgets.py --level $(2) --signoff $(handoff_budgets_$(1)_$(2)) \
-	  --document doc/timing_budgets.rst --out $$@
+	  --document doc/timing_budgets.rst --section "$(HANDOFF_BUDGET_SECTION)" --out $$@
 	$(MANIFEST) record $$@ --level $(2) --kind "port budgets" --source $(handoff_budgets_$(1)_$(2)) doc/timing_budgets.rst
 endef
 
@@ -134,6 +145,7 @@ handoff: $(foreach state,$(HANDOFF_STATES),$(HANDOFF)/$(state)/manifest.tsv)
 	  echo "$(HANDOFF)/$$state: $$(($$(wc -l < $(HANDOFF)/$$state/manifest.tsv) - 1)) files"; \
 	  tail -n 1 $(HANDOFF)/$$state/logs/lec_top_lef_check.txt; \
 	done
+	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=1100 handoff)
 
 # The top's timing view against flat timing at SS and FF, at every port arc
 # of the view. Both sessions read the hand-off's own files, the flat one the
@@ -170,6 +182,7 @@ $(foreach state,$(HANDOFF_STATES),$(eval $(call handoff_compare,$(state))))
 handoff-compare: $(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_COMPARE_CORNERS),\
   $(HANDOFF_COMPARE)/$(state)/compare_$(corner).txt))
 	@for report in $^; do tail -n 1 $$report; done
+	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=1100 handoff-compare)
 
 # the comparison without one flat figure, and the top's abstract without its
 # VDD pin, must both fail

@@ -167,7 +167,7 @@ lane ``out_*``           400 ps + 50 ps segment          450 ps      429 ps
 density ``map_*``,       60% of the period               545 ps      334 ps
 ``rb_*``, ``rst_n``
 density ``pass1_*``      450 ps + 50 ps segment          500 ps      379 ps
-``scan_in``,             300 ps + 100 ps segment         400 ps      479 ps
+``scan_in``,             150 ps + 250 ps segment         400 ps      479 ps
 ``scan_out``
 =======================  ==============================  ==========  =========
 
@@ -182,7 +182,7 @@ farthest lane is about 200 um, which only M7 and the top's channels carry, and
 took about 400 ps of buffered wire, four times the segment taken above. The
 grade therefore gives the top's scan ports 150 ps in ``func``
 (``SCAN_BUDGET_PS``), and the partitions keep 400 ps, now 150 ps plus a
-segment of 250 ps. In ``shift`` every port keeps 3,000 ps.
+segment of 250 ps. In ``shift`` every partition port is given the top's 3,000 ps unchanged, as at 1.0.
 Between two partitions with no top register (``map_free``) the top keeps
 909 - 30 - 2 x 334 = 211 ps of wire, against 230 ps at 1.0. On the AXI side the
 1,100 ps budget leaves 1,818 - 1,100 - 30 = 688 ps inside the top. A path from

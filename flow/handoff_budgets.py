@@ -105,6 +105,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(LEVEL_WORDS))
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--document", required=True)
+    parser.add_argument("--section", default="Partitions")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -112,12 +113,12 @@ def main():
         entries = port_entries(args.signoff)
         if not entries:
             raise Failure(f"{args.signoff}: no [[timing.port]] entries")
-        body = section(pathlib.Path(args.document).read_text(), "Partitions")
+        body = section(pathlib.Path(args.document).read_text(), args.section)
         rows = [row for row in partition_rows(body) if row["level"] in (None, LEVEL_WORDS[args.level])]
         shift = shift_budget(body)
 
         lines = [f"# port budgets of {args.level} as closed, from {args.signoff}; derivation and inside time "
-                 f"from the document Timing budgets, section Partitions; times in ps, loads in fF",
+                 f"from the document Timing budgets, section {args.section}; times in ps, loads in fF",
                  "\t".join(["ports", "modes", "input_min", "input_max", "output_min", "output_max",
                             "driver", "load", "inside", "derivation"])]
         for entry in entries:
