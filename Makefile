@@ -307,10 +307,21 @@ checks-bad: $(addprefix check-,$(addsuffix -bad,$(OWN_CHECKS)))
 
 # every level from its sources to GDS, then the sign-off command on each, the
 # partitions first since the top's run reads theirs, then the late change on
-# the signed-off lane and its runs, then the 1.1 GHz grade's levels and runs,
-# then the own checks on the design before and after the late change and on
-# the grade. The steps run in turn, and a failed check stops nothing after it.
+# the signed-off lane and its runs. The 1.1 GHz grade's levels and runs go side
+# by side with 1.0's, both reading the patched copy made first. Then the own
+# checks run on the design before and after the late change and on the grade.
+# The steps run in turn, and a failed check stops nothing after it.
+.PHONY: signoff-1.0
+signoff_sources = -o $(ECO_SRC)/sig -o $(ECO_SRC)/patched
 signoff:
+	$(MAKE) eco-src
+	$(MAKE) -j 2 $(signoff_sources) signoff-1.0 signoff-grade-1100
+	@status=0; \
+	$(MAKE) -k $(signoff_sources) checks checks-bad checks-eco || status=1; \
+	$(MAKE) -k $(signoff_sources) GRADE=1100 checks checks-bad || status=1; \
+	exit $$status
+
+signoff-1.0:
 	$(MAKE) gds-lec_lane gds-lec_density views-lec_lane views-lec_density
 	$(MAKE) gds-lec_top
 	$(MAKE) signoff-lec_lane signoff-lec_density
@@ -318,8 +329,3 @@ signoff:
 	$(MAKE) eco eco-views $(ECO_TOP)/final.gds
 	$(MAKE) signoff-lec_lane_eco
 	$(MAKE) signoff-lec_top_eco
-	$(MAKE) signoff-grade-1100
-	@status=0; \
-	$(MAKE) -k checks checks-bad checks-eco || status=1; \
-	$(MAKE) -k GRADE=1100 checks checks-bad || status=1; \
-	exit $$status

@@ -2,7 +2,7 @@ include tools/equivalence.mk
 
 CI_DIR = $(BUILD)/ci
 CHECK_FLOW_BAD = $(BUILD)/check_flow_bad
-CI_STEPS = bench flow equiv early floorplan
+CI_STEPS = bench flow equiv early floorplan grade
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) check-flow-bad
 
@@ -82,4 +82,10 @@ check-flow-bad: $(BUILD)/lec_lane/5_gpl_equiv.v
 
 # constraints and taps of a placed level, by the sign-off command
 ci-early-%: $(BUILD)/%/6_place.odb
-	signoff run -j $(THREADS) signoff/$*.toml --early $(BUILD)/$*/6_place.def --out $(CI_DIR)/$*_early
+	signoff run -j $(THREADS) signoff/$*$(SIGNOFF_SUFFIX).toml --early $(BUILD)/$*/6_place.def --out $(CI_DIR)/$*_early
+
+# the same on every level of the 1.1 GHz grade, placed from its own synthesis
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1100 eco-src
+	$(MAKE) --no-print-directory GRADE=1100 -o $(ECO_SRC)/sig -o $(ECO_SRC)/patched ci-early
