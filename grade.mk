@@ -70,3 +70,9 @@ grade-probe:
 	  FLAT_RUN_lec_lane=$(PROBE_BUILD)/signoff/lec_lane_eco FLAT_RUN_lec_top=$(PROBE_BUILD)/signoff/lec_top_eco
 	python3 flow/period_probe.py $(foreach level,$(PROBE_LEVELS),$(PROBE_DIR)/$(level).tsv) \
 	  --flat $(PROBE_DIR)/flat/func_SS_failing.tsv --out $(PROBE_DIR)/causes.txt
+
+# the top's signal pins of release 1.0, which the grade's top takes as they
+# are; run on 1.0's routed top to write the committed table again
+.PHONY: grade-pins
+grade-pins: build/lec_top/final.def
+	python3 flow/pin_table.py --def $< --source "the routed top of release 1.0" --out flow/lec_top_pins.tcl

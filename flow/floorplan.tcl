@@ -50,21 +50,25 @@ foreach box $repeater_channels {
   $blockage setSoft
 }
 
-# pins by interface and edge
-foreach {region patterns} $pin_plan {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
+# pins by interface and edge, or where a settings file places them
+if {[info exists pin_places]} {
+  source $pin_places
+} else {
+  foreach {region patterns} $pin_plan {
+    set names {}
+    foreach bterm [$block getBTerms] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]]} {
+          lappend names [$bterm getName]
+          break
+        }
       }
     }
+    set_io_pin_constraint -region $region -pin_names $names
   }
-  set_io_pin_constraint -region $region -pin_names $names
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
 
 report_design_area
 save_stage 2_floorplan

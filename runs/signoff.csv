@@ -80,19 +80,19 @@ lec_top,synth_cells,18161
 lec_top,timed_endpoints,18860
 lec_top,wire_length_um,199440
 lec_top_1100,bench_pass2_shots_per_kcycle,3876
-lec_top_1100,cell_area_um2,3581.31
+lec_top_1100,cell_area_um2,3598.08
 lec_top_1100,core_area_um2,68172.6
 lec_top_1100,die_area_um2,69315.7
 lec_top_1100,excepted_endpoints,16
 lec_top_1100,exceptions,6
-lec_top_1100,hold_slack_ns,0.003847
+lec_top_1100,hold_slack_ns,0.00462
 lec_top_1100,max_delays_ns,5.727
 lec_top_1100,period_ns,0.909
-lec_top_1100,power_mw,216.901
-lec_top_1100,setup_slack_ns,0.008109
+lec_top_1100,power_mw,217.199
+lec_top_1100,setup_slack_ns,0.014269
 lec_top_1100,synth_cells,18002
 lec_top_1100,timed_endpoints,18860
-lec_top_1100,wire_length_um,196349
+lec_top_1100,wire_length_um,204617
 lec_top_eco,bench_pass2_shots_per_kcycle,3876
 lec_top_eco,cell_area_um2,3727.67
 lec_top_eco,core_area_um2,68172.6
