@@ -19,10 +19,11 @@ FOUR_STATE_NETLIST = $(CELL_MODEL_DIR)/cells.f $(FOUR_STATE_MACROS) $(FOUR_STATE
 
 # the lane's output-stage valid flop without its reset, and in a copy of the
 # lane's netlist with its data pin open
+FOUR_STATE_OUTPUT_RTL = $(FOUR_STATE_RTL_DIR)/lec_lane_output.sv
 FOUR_STATE_SPOILED = $(FOUR_STATE_BAD_DIR)/lec_lane_output.sv
-FOUR_STATE_BAD_RTL = $(patsubst rtl/lec_lane_output.sv,$(FOUR_STATE_SPOILED),$(FOUR_STATE_RTL))
+FOUR_STATE_BAD_RTL = $(patsubst $(FOUR_STATE_OUTPUT_RTL),$(FOUR_STATE_SPOILED),$(FOUR_STATE_RTL))
 FOUR_STATE_SPOILED_LANE = $(FOUR_STATE_BAD_DIR)/lec_lane.v
-FOUR_STATE_BAD_NETLIST = $(patsubst $(BUILD)/lec_lane/final.v,$(FOUR_STATE_SPOILED_LANE),$(FOUR_STATE_NETLIST))
+FOUR_STATE_BAD_NETLIST = $(patsubst $(FOUR_STATE_LANE),$(FOUR_STATE_SPOILED_LANE),$(FOUR_STATE_NETLIST))
 
 .PHONY: check-four-state check-four-state-rtl check-four-state-netlist check-four-state-bad check-four-state-eco
 
@@ -85,11 +86,13 @@ endef
 # the same checks on the spoiled copies; the target passes only if both fail
 check-four-state-bad: $(CELL_MODEL_DIR)/cells.f
 	@mkdir -p $(FOUR_STATE_BAD_DIR)
-	sed "/if (!rst_n) begin/,/end else begin/{/out_valid <= 1'b0;/d}" rtl/lec_lane_output.sv > $(FOUR_STATE_SPOILED)
-	@[ "$$(diff rtl/lec_lane_output.sv $(FOUR_STATE_SPOILED) | grep -c '^<')" = 1 ] \
+	@[ -n "$(filter $(FOUR_STATE_SPOILED),$(FOUR_STATE_BAD_RTL))" ] && [ -n "$(filter $(FOUR_STATE_SPOILED_LANE),$(FOUR_STATE_BAD_NETLIST))" ] \
+	  || { echo "check-four-state-bad: $(FOUR_STATE_OUTPUT_RTL) or $(FOUR_STATE_LANE) is not among the run's sources"; exit 1; }
+	sed "/if (!rst_n) begin/,/end else begin/{/out_valid <= 1'b0;/d}" $(FOUR_STATE_OUTPUT_RTL) > $(FOUR_STATE_SPOILED)
+	@[ "$$(diff $(FOUR_STATE_OUTPUT_RTL) $(FOUR_STATE_SPOILED) | grep -c '^<')" = 1 ] \
 	  || { echo "check-four-state-bad: the spoiled RTL does not differ by the one reset line"; exit 1; }
-	sed '/u_output\.out_valid\$$_/,/;/s/\.D([^)]*)/.D(spoiled_open)/' $(BUILD)/lec_lane/final.v > $(FOUR_STATE_SPOILED_LANE)
-	@[ "$$(diff $(BUILD)/lec_lane/final.v $(FOUR_STATE_SPOILED_LANE) | grep -c '^<')" = 1 ] \
+	sed '/u_output\.out_valid\$$_/,/;/s/\.D([^)]*)/.D(spoiled_open)/' $(FOUR_STATE_LANE) > $(FOUR_STATE_SPOILED_LANE)
+	@[ "$$(diff $(FOUR_STATE_LANE) $(FOUR_STATE_SPOILED_LANE) | grep -c '^<')" = 1 ] \
 	  || { echo "check-four-state-bad: the spoiled netlist does not differ by the one data pin"; exit 1; }
 	$(call four_state_run,rtl,$(FOUR_STATE_BAD_RTL),$(FOUR_STATE_OPTIONS),$(FOUR_STATE_BAD_DIR))
 	$(call four_state_expect_failure,rtl,$(FOUR_STATE_BAD_DIR))

@@ -22,9 +22,12 @@ idle_power_spef = $(firstword $(wildcard $(call idle_power_signoff,$(1))/parasit
 IDLE_POWER_PARASITICS = top $(call idle_power_spef,lec_top) u_density $(call idle_power_spef,lec_density) \
   $(foreach lane,0 1 2 3,u_lane$(lane) $(call idle_power_spef,lec_lane))
 
+# the bench's clk period in ns, its own 1.0 unless a speed grade sets another
+IDLE_POWER_PERIOD_NS ?=
+
 # both windows come from the workload run: load from the second stripe on, rest
 # once the run has drained, with the maps of its last stripe still in the lanes
-IDLE_POWER_RUN = +test=workload +rest_cycles=4000
+IDLE_POWER_RUN = +test=workload +rest_cycles=4000 $(if $(IDLE_POWER_PERIOD_NS),+period_ns=$(IDLE_POWER_PERIOD_NS))
 IDLE_POWER_WINDOW_load = +window_skip_ns=1000 +window_ns=3000
 IDLE_POWER_WINDOW_rest = +window_skip_ns=500 +window_ns=3000
 IDLE_POWER_WINDOW_run = +window_skip_ns=0 +window_ns=0
@@ -68,7 +71,7 @@ $(IDLE_POWER)/%.power.tsv: $(IDLE_POWER)/%.vcd checks/idle_power/power.tcl $(idl
 	  || { grep -i error $(IDLE_POWER)/$*.power.log | tail -5; rm -f $@; exit 1; }
 
 check-idle-power: $(foreach window,load rest,$(IDLE_POWER)/$(window).power.tsv $(IDLE_POWER)/$(window).activity.txt)
-	@$(PYTHON_EXE) checks/idle_power/report.py $(IDLE_POWER) $(IDLE_POWER_LIMIT)
+	@$(PYTHON_EXE) checks/idle_power/report.py $(IDLE_POWER) $(IDLE_POWER_LIMIT) $(or $(IDLE_POWER_PERIOD_NS),1.0)
 
 # both windows again with the changed lane and the patched sources
 IDLE_POWER_ECO = IDLE_POWER=$(CHECKS_ECO)/idle_power IDLE_POWER_NETLIST_lec_lane=$(ECO_LANE)/final.v \

@@ -12,11 +12,14 @@ outline_check = $(call target_check,outline,$(1)) --flow flow --report $(2) $(CE
 
 .PHONY: check-targets check-slvt check-outline check-targets-bad check-targets-eco
 
-# both checks run even when the first fails
+# every check runs even when one before it fails, and a speed grade adds
+# checks of its own in GRADE_TARGETS
+TARGETS_CHECKS = slvt outline $(GRADE_TARGETS)
 check-targets:
 	@status=0; \
-	$(MAKE) --no-print-directory check-slvt || status=1; \
-	$(MAKE) --no-print-directory check-outline || status=1; \
+	for check in $(TARGETS_CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check || status=1; \
+	done; \
 	exit $$status
 
 # threshold flavours of the routed netlists and DEFs, each lane counted as placed
@@ -48,3 +51,4 @@ check-targets-bad:
 	  echo "check-targets-bad: the spoiled floorplan passed"; exit 1; fi
 	@$(PYTHON_EXE) -B checks/targets/spoil.py --expect outline $(TARGETS_BAD)/outline.txt
 	@grep -h '^FAIL' $(TARGETS_BAD)/slvt.txt $(TARGETS_BAD)/outline.txt | sed 's/^/check-targets-bad: /'
+	@for check in $(GRADE_TARGETS); do $(MAKE) --no-print-directory check-$$check-bad || exit 1; done

@@ -4,6 +4,7 @@ from pathlib import Path
 
 folder = Path(sys.argv[1])
 limit = float(sys.argv[2])
+period_ns = float(sys.argv[3]) if len(sys.argv) > 3 else 1.0
 report_path = folder / "report.txt"
 levels = ["top", "u_density", "u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 kinds = ["clock", "register", "logic"]
@@ -47,6 +48,24 @@ def read_window_line(window):
     except (IndexError, ValueError):
         problem(f"{path}: unparsed WINDOW line: {found.group(0)}")
         return None
+
+
+def read_period(window):
+    path = folder / f"{window}.sim.log"
+    if not path.exists():
+        return None
+    found = re.search(r"clk period ([\d.]+) ns", path.read_text())
+    if not found:
+        problem(f"{path}: no clk period")
+        return None
+    if abs(float(found.group(1)) - period_ns) > 0.0005:
+        problem(f"{path}: clk period {found.group(1)} ns, not {period_ns:g} ns")
+    return float(found.group(1))
+
+
+def nanoseconds(value):
+    text = f"{value:.3f}".rstrip("0")
+    return text + "0" if text.endswith(".") else text
 
 
 def read_activity(window):
@@ -126,7 +145,10 @@ def cell_power(table, level=None, kind=None, part="total"):
 
 
 say("idle power of the standard cells against full load")
-say("run: gate-level workload run of the routed netlists (+test=workload, clk 1.0 ns, axi_clk 2.0 ns); "
+periods = {window: read_period(window) for window in ("load", "rest")}
+period = periods["load"] or periods["rest"] or period_ns
+say(f"run: gate-level workload run of the routed netlists (+test=workload, clk {nanoseconds(period)} ns, "
+    f"axi_clk {nanoseconds(2 * period)} ns); "
     "load window from the second stripe's first pass-2 beat, rest window once the run has drained "
     "(no shots, no register traffic, stream inputs held, maps of the last stripe in the lanes)")
 windows = {}

@@ -31,25 +31,32 @@ def main():
     modules = {}
     read_netlist(arguments.netlist, modules)
     module = modules[arguments.module]
-    loads = {}
+    # each scan flop's successor, traced back from every scan input through
+    # repeaters and the inverters that repair may put between two stages
+    drivers = {}
     for name, pins in module.pins.items():
-        for pin, nets in pins.items():
-            for net in nets:
-                loads.setdefault(net, []).append((name, pin))
+        cell = module.cells[name]
+        outputs = ["QN"] if cell.startswith("SDFH") else ["Y"] if re.match(r"(BUF|HB|INV|CKINV)", cell) else []
+        for pin in outputs:
+            for net in pins.get(pin, []):
+                drivers[net] = name
+    successors = {}
+    for name, pins in module.pins.items():
+        if not module.cells[name].startswith("SDFH") or "SI" not in pins:
+            continue
+        net = pins["SI"][0]
+        hops = 0
+        while net in drivers and not module.cells[drivers[net]].startswith("SDFH"):
+            net = module.pins[drivers[net]]["A"][0]
+            hops += 1
+        if net in drivers:
+            successors.setdefault(drivers[net], []).append((name, hops == 0))
 
     def next_flop(flop):
-        net = module.pins[flop]["QN"][0]
-        hops = 0
-        while True:
-            scan = [name for name, pin in loads.get(net, []) if pin == "SI"]
-            if len(scan) == 1:
-                return scan[0], hops == 0
-            repeaters = [name for name, pin in loads.get(net, [])
-                         if pin == "A" and re.match(r"(BUF|HB)", module.cells[name])]
-            if scan or len(repeaters) != 1:
-                sys.exit(f"chain {arguments.chain}: no single scan path from {flop}")
-            net = module.pins[repeaters[0]]["Y"][0]
-            hops += 1
+        following = successors.get(flop, [])
+        if len(following) != 1:
+            sys.exit(f"chain {arguments.chain}: no single scan path from {flop}")
+        return following[0]
 
     # from the middle on, the first flop wired straight to the next one
     flop = first

@@ -75,15 +75,25 @@ try:
             raise Unreadable(f"{arguments.top} places no {part}")
         levels.append((part, copies, level_cells(part)))
 
-    # functional cells from the netlists, every placed cell from the DEFs
+    # functional cells from the netlists, every placed cell from the DEFs,
+    # each level on its own and all levels together
     for source, with_physical, title in (("netlist", False, "logic cells of the netlists, without taps"),
                                          ("placed", True, "placed cells of the DEFs, with taps and fillers")):
         total = Counter()
+        shares = []
         for level, copies, cells in levels:
             counts = flavours(cells[source], with_physical)
             report.note(f"{level} x{copies}, {title}: " + ", ".join(f"{vt} {counts[vt]}" for vt in ("R", "L", "SL")))
             for vt, count in counts.items():
                 total[vt] += copies * count
+            shares.append((level, counts))
+        for level, counts in shares:
+            cells = sum(counts.values())
+            if cells == 0:
+                raise Unreadable(f"{level}: no {title} found")
+            share = 100.0 * counts["SL"] / cells
+            report.result(share <= LIMIT, f"{level}: SLVT {counts['SL']} of {cells} {title} = {share:.2f}%, "
+                                          f"at most {LIMIT:.0f}%")
         cells = sum(total.values())
         if cells == 0:
             raise Unreadable(f"no {title} found")

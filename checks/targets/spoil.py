@@ -7,6 +7,12 @@ EXPECTED = {
     "slvt": {
         "logic cells": r"^FAIL  SLVT \d+ of \d+ logic cells",
         "placed cells": r"^FAIL  SLVT \d+ of \d+ placed cells",
+        "lane logic cells": r"^FAIL  lec_lane: SLVT \d+ of \d+ logic cells",
+        "lane placed cells": r"^FAIL  lec_lane: SLVT \d+ of \d+ placed cells",
+    },
+    "abstract": {
+        "moved pin": r"^      signal pin irq: M5 rect [\d.]+ [\d.]+ [\d.]+ [\d.]+, M5 rect [\d.]+ [\d.]+ [\d.]+ [\d.]+ in the release$",
+        "signal pins": r"^FAIL  signal pins: 1 of \d+ differ",
     },
     "outline": {
         "die ratio": r"^FAIL  die [\d.]+ x 230\.04 um, long to short side 1\.5",
@@ -76,6 +82,24 @@ def outline(good, bad):
     rewrite(os.path.join(bad, "lec_lane", "4_pdn.def"), drop_half)
 
 
+def abstract(good, bad):
+    # the top's irq pin 1.08 um along its edge in a copy of the abstract
+    def move(text):
+        pin = re.search(r"^\s*PIN irq\n.*?^\s*END irq\n", text, re.M | re.S)
+        if not pin:
+            sys.exit("spoil: no pin irq in the abstract")
+        rect = re.compile(r"RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;")
+        shape = rect.search(pin[0])
+        if not shape:
+            sys.exit("spoil: pin irq has no rectangle")
+        x1, y1, x2, y2 = (float(value) for value in shape.groups())
+        moved = pin[0][:shape.start()] + f"RECT  {x1 + 1.08:g} {y1:g} {x2 + 1.08:g} {y2:g} ;" + pin[0][shape.end():]
+        return text[:pin.start()] + moved + text[pin.end():]
+
+    shutil.copyfile(os.path.join(good, "lec_top.lef"), os.path.join(bad, "lec_top.lef"))
+    rewrite(os.path.join(bad, "lec_top.lef"), move)
+
+
 def expect(kind, report):
     with open(report) as source:
         text = source.read()
@@ -92,4 +116,4 @@ else:
     if os.path.lexists(bad):
         shutil.rmtree(bad)
     os.makedirs(bad)
-    {"slvt": slvt, "outline": outline}[kind](good, bad)
+    {"slvt": slvt, "outline": outline, "abstract": abstract}[kind](good, bad)
