@@ -86,7 +86,7 @@ lec_top_1100,die_area_um2,69315.7
 lec_top_1100,excepted_endpoints,16
 lec_top_1100,exceptions,6
 lec_top_1100,hold_slack_ns,0.00462
-lec_top_1100,max_delays_ns,5.727
+lec_top_1100,max_delays_ns,2.727
 lec_top_1100,period_ns,0.909
 lec_top_1100,power_mw,217.199
 lec_top_1100,setup_slack_ns,0.014269

@@ -12,9 +12,11 @@ name = "func"
 sdc = ["constraints/lec_density_func.sdc"]
 vars = { CLOCK_PERIOD_PS = "909" }
 
+# the grade's period in shift too, where it bounds the resets as in func
 [[mode]]
 name = "shift"
 sdc = ["constraints/lec_density_shift.sdc"]
+vars = { CLOCK_PERIOD_PS = "909" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -12,9 +12,11 @@ name = "func"
 sdc = ["constraints/lec_top_func.sdc"]
 vars = { CLOCK_PERIOD_PS = "909", SCAN_BUDGET_PS = "150" }
 
+# the grade's period in shift too, where it bounds the resets as in func
 [[mode]]
 name = "shift"
 sdc = ["constraints/lec_top_shift.sdc"]
+vars = { CLOCK_PERIOD_PS = "909", SCAN_BUDGET_PS = "150" }
 
 # hardened partitions
 [[macro]]
