@@ -8,7 +8,7 @@ reason for none), and the testbench run or layout run that covers it. The
 rows after DR-13 are faults that the project's own checks, the late change and
 the closure of every level found later. Rows DR-20 to DR-26 come from a review
 of the 1.1 GHz grade's plan, given only the requirements, the plan and the
-figures of run record 08.
+figures of run record 08, and DR-27 from the grade's targets check.
 
 ======  ==========  ============================================  ============================================  ============================
 id      sever
@@ -145,4 +145,10 @@ DR-25   low         The probe covered func setup at the slow      The probe's fi
 DR-26   low         The grade's chains are cut again from its     The number of chains, their ports and the     the scan shift check at the
                     own placement, so they cannot be those of     500-flop limit are those of 1.0, and          grade
                     1.0.                                          membership and order are the grade's own.
+DR-27   medium      The plan kept the pin plan of 1.0, but the    The grade's top takes every signal pin from   the targets check at the
+                    pin placer places pins by the netlist's       a table of release 1.0's routed top, and the  grade (abstract)
+                    connections, and the grade's netlist moved    targets check compares both abstracts pin by
+                    927 of the top's 1,014 signal pins within     pin.
+                    their edge regions, so the chip could not
+                    take either grade in the same place.
 ======  ==========  ============================================  ============================================  ============================

@@ -421,3 +421,10 @@ the routed 1.0 levels at 909 ps showed no failing path between partitions or on
 the broadcast, and no path that a place or pin change would shorten by more
 than repair can. The grade is built by the same scripts in
 ``build/grade_1100``, with its settings in ``flow/grade_1100.tcl``.
+
+The pin placer places the top's pins by the netlist's connections, and with
+the grade's netlist it moved 927 of the 1,014 signal pins within their edge
+regions. The grade's top therefore places every signal pin where release
+1.0's routed top has it, from the table ``flow/lec_top_pins.tcl`` that
+``make grade-pins`` writes from 1.0's top, and the targets check compares the
+two abstracts pin by pin.

@@ -486,3 +486,60 @@ level            ``eco`` taken from      views
 The chip needs the top's views. The partitions' views serve checks inside
 the block, and their budgets are derived in Timing budgets, section
 Partitions.
+
+Speed grade 1.1 GHz
+-------------------
+
+Release 1.1 adds a speed grade of the block for a core clock of 1.1 GHz. It is
+the design after the late change, synthesized and laid out afresh for 909 ps,
+and it is handed off beside release 1.0 in ``build/handoff/grade_1100/signed``
+with the same kinds of views and a manifest of its own. The chip can take
+either grade in the same place.
+
+What is the same for the chip:
+
+- the outline, the 1,014 signal pins (layer, place and size of every pin) and
+  the 28 M9 supply straps of the top's LEF abstract, which the targets check
+  compares with release 1.0's. The grade's abstract adds only an obstruction
+  on the SLVT implant layers over the whole block;
+- the ports, registers, resets, scan bits and scan enable, with 50 chains
+  of at most 500 flops in the same owners, and the function with the edge-bias
+  limit of the late change;
+- the top's port budgets (450, 400 and 1,100 ps), the drivers and loads.
+
+What differs:
+
+=============================  ======================  ======================
+item                           release 1.0 (late       speed grade 1.1
+                               change)
+=============================  ======================  ======================
+``clk``, ``axi_clk`` in        1.0 ns, 2.0 ns          0.909 ns, 1.818 ns
+``func``
+scan ports in ``func``         300 ps                  150 ps
+top setup SS, hold FF          +52.6, +3.2 ps          +14.3, +4.6 ps
+flat setup SS, hold FF         +29.2, +2.6 ps          +27.4, +4.6 ps
+power, workload run            197.3 mW (281.9 mA)     217.2 mW (310.3 mA)
+idle / full load, standard     5.74 / 68.3 mW          6.49 / 76.6 mW
+cells                          (8.40%)                 (8.47%)
+static drop, top / lane /      1.04% / 0.51% / 0.35%   1.15% / 0.56% / 0.39%
+density partition
+SLVT share of logic cells      0%                      10.1% in all (top
+                                                       7.4%, lane 10.8%,
+                                                       density 11.2%)
+scan chains' membership        1.0's placement         the grade's placement
+=============================  ======================  ======================
+
+The powers are at the typical corner with the grade's memory powers of
+2.2, 1.65 and 0.55 mW for the 256x64, 128x64 and 64x28 memories, and the
+currents at 0.70 V. The drops are the sign-off command's over the whole
+workload, with the supply at every M9 strap as for 1.0. Flat timing is the
+project's flat check over both modes at SS and FF (run record 10 gives the
+figures of the clean build).
+
+The grade's timing views are written as for 1.0, one corner a session and
+without the clock ports' drivers. Its top view lies within 3.0 ps of flat
+timing at SS and 2.0 ps at FF at every port arc but the two resets, where the
+maximum-delay exception gives the view up to 420 ps more slack than flat. The
+partitions' budgets of the grade are in Timing budgets, section Speed grade
+1.1 GHz, and in each partition's ``*_budgets.tsv``. A chip that runs the
+block at 1.0 GHz may use either grade. A chip at 1.1 GHz must use the grade.
