@@ -76,7 +76,7 @@ lec_lane_1100       +25.2 ps    +8.5 ps     42.0 mW    0.56%    2,147       0   
                                                                 (9.5%)
 lec_density_1100    +19.2 ps    +8.5 ps     39.2 mW    0.39%    1,988       0      17,836
                                                                 (9.8%)
-lec_top_1100        +14.3 ps    +4.6 ps     217.2 mW   1.15%    1,959       0      26,598
+lec_top_1100        +14.3 ps    +4.6 ps     217.2 mW   1.15%    1,959       0      26,657
                                                                 (6.2%)
 ==================  ==========  ==========  =========  =======  ==========  =====  ===========
 

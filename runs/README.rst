@@ -35,6 +35,9 @@ run   record                       level             stage    setup WNS   setup 
 09    09_grade_closure.rst         lec_density_1100  signoff  +19.2 ps    0          +8.5 ps   0         0         0    2,747 um2
 09    09_grade_closure.rst         lec_top_1100      signoff  +8.1 ps     0          +3.8 ps   0         0         0    3,581 um2
 09    09_grade_closure.rst         lec_top_1100      signoff  +14.3 ps    0          +4.6 ps   0         0         0    3,598 um2
+10    10_release_1_1.rst           lec_top_1100      signoff  +14.3 ps    0          +4.6 ps   0         0         0    3,598 um2
+10    10_release_1_1.rst           lec_lane_1100     signoff  +25.2 ps    0          +8.5 ps   0         0         0    2,935 um2
+10    10_release_1_1.rst           lec_density_1100  signoff  +19.2 ps    0          +8.5 ps   0         0         0    2,747 um2
 ====  ===========================  ================  =======  ==========  =========  ========  ========  ========  ===  =========
 
 Overflow is the global router's count of gcell edges over capacity after the
@@ -49,4 +52,5 @@ grade's period of 909 ps, with no change to the layout. Of the rows of run
 09, the route row is the grade top's first layout (scan ports at 300 ps in  
 ``func``), and the first top sign-off row its second layout, whose signal
 pins the pin placer had moved from release 1.0's; the last row is the top
-with 1.0's pins.
+with 1.0's pins. Run 10 is the clean ``make signoff`` of release 1.1, whose
+runs of 1.0's five configurations repeat the figures of run 07.
