@@ -122,9 +122,9 @@ DR-20   medium      At 909 ps the top's scan ports, at 30% of     The grade give
                     the north lane, where the route took about
                     400 ps.
 DR-21   medium      Nothing in the plan held SLVT to 35%. A       Synthesis maps to RVT and LVT only, and only  the targets check at the
-                    level could be swapped past it, since power   setup repair swaps to SLVT. The targets       grade
-                    recovery acts only on idle power.             check counts the share of every level and of
-                                                                  all levels at the grade.
+                    level could be swapped past it, since power   the layout's repair steps use SLVT. The       grade
+                    recovery acts only on idle power.             targets check counts the share of every
+                                                                  level and of all levels at the grade.
 DR-22   medium      The plan gave no signed-off drop of 1.0.      The plan gives 1.0's drops (0.51%, 0.35%,     the grade's sign-off runs,
                     Drop scales with the current, 1.1 times at    1.04%) and the grade's estimate (0.56%,       check ir
                     the grade, so it passes only where 1.0 stood  0.38%, 1.15%), and keeps the grids.

@@ -497,10 +497,11 @@ pass-2 shots per 1,000 cycles, which is the same figure per cycle as at 1.0.
 
 The grade's sources are the frozen RTL with the late change's patch applied to
 a copy. Synthesis maps to RVT and LVT cells for the grade's clock as it does for
-1.0. Only the layout's setup repair may swap a cell to SLVT, on a path that
-misses at the slow corner, so SLVT cells lie on the critical paths of the
-pipelines and nowhere else. The clock trees stay in LVT. The project's targets
-check counts the SLVT share of every routed level and of all levels together.
+1.0. SLVT cells come in only through the layout's repair steps: setup
+repair swaps cells on paths that miss at the slow corner, and design and
+timing repair may choose SLVT buffers, such as those on the long scan routes
+of the top. The clock trees stay in LVT. The project's targets check counts
+the SLVT share of every routed level and of all levels together.
 
 At the typical corner, where power is judged, a NAND2x1 leaks 1.64 nW in SLVT,
 against 0.16 nW in LVT and 0.02 nW in RVT, so a thousand SLVT cells add about

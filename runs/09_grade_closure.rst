@@ -4,8 +4,8 @@ Speed grade 1.1 GHz: layout and sign-off of every level
 This run built the 1.1 GHz grade (``make GRADE=1100``) from the late change's
 patched copy of the sources into ``build/grade_1100`` and took its three
 configurations to ``SIGNOFF PASS``. Synthesis mapped to RVT and LVT for
-909 ps, and the layout's setup repair swapped cells on the critical paths to
-SLVT. No RTL changed.
+909 ps, and the layout's repair steps used SLVT cells, setup repair on the
+critical paths and design repair for some buffers. No RTL changed.
 
 Partitions
 ----------
