@@ -46,7 +46,11 @@ SDC_lec_density ?= constraints/lec_density.sdc
 SDC_lec_top ?= constraints/lec_top.sdc
 PARAMETERS_lec_lane ?=
 
-# every stage restarts from the checkpoint of the one before
+# every stage restarts from the checkpoint of the one before; a speed grade
+# may add the spare cells' stage before detailed placement and the recovery
+# stage before finishing
+PLACE_INPUT ?= 5_gpl
+FINISH_INPUT ?= 8_route
 FLOW_SCRIPTS = flow/common.tcl flow/$(1).tcl tools/tools.mk $(FLOW_SETTINGS) $(LEVEL_SETTINGS_$*) $(GRADE_SETTINGS)
 
 # top is placed with the partitions as abstracts
@@ -151,7 +155,14 @@ $(BUILD)/%/sig/gpl: $(BUILD)/%/4_pdn.odb FORCE
 $(BUILD)/%/5_gpl.odb: $(BUILD)/%/sig/gpl
 	$(call layout_stage,global_place)
 
-$(BUILD)/%/sig/place: $(BUILD)/%/5_gpl.odb FORCE
+# spare cells for metal-only changes, placed after global placement
+$(BUILD)/%/sig/spares: $(BUILD)/%/5_gpl.odb FORCE
+	$(call signature,$< $(BUILD)/$*/1_synth.v $(call FLOW_SCRIPTS,spares) flow/spares_settings.tcl flow/$*.tcl)
+
+$(BUILD)/%/5_spares.odb: $(BUILD)/%/sig/spares
+	$(call layout_stage,spares)
+
+$(BUILD)/%/sig/place: $(BUILD)/%/$(PLACE_INPUT).odb FORCE
 	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,detail_place) flow/$*.tcl $(VIEW_INPUTS_$*),$(SDC_VARIABLES))
 
 $(BUILD)/%/6_place.odb: $(BUILD)/%/sig/place
@@ -187,7 +198,15 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/sig/route
 ROUTE_HOLD_lec_top = flow/hold_route.tcl
 LEVEL_SETTINGS_lec_top = flow/lec_top_late.tcl
 
-$(BUILD)/%/sig/finish: $(BUILD)/%/8_route.odb FORCE
+# leakage recovery on the routed level: cells with slack to spare go back to
+# the slower flavours
+$(BUILD)/%/sig/recover: $(BUILD)/%/8_route.odb FORCE
+	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,vt_recovery) flow/vt_recovery_settings.tcl $(LATE_SCRIPTS) flow/$*.tcl $(VIEW_INPUTS_$*),$(SDC_VARIABLES))
+
+$(BUILD)/%/8_recover.odb: $(BUILD)/%/sig/recover
+	$(call layout_stage,vt_recovery)
+
+$(BUILD)/%/sig/finish: $(BUILD)/%/$(FINISH_INPUT).odb FORCE
 	$(call signature,$< $(SDC_$*) $(call FLOW_SCRIPTS,finish) $(LATE_SCRIPTS) flow/$*.tcl $(VIEW_INPUTS_$*),$(SDC_VARIABLES))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/sig/finish
@@ -291,6 +310,7 @@ FORCE:
 -include ci.mk
 include eco.mk
 include handoff.mk
+include hold.mk
 
 # the project's own checks of what the sign-off command does not measure,
 # and each of them on a spoiled input

@@ -28,6 +28,12 @@ RTL_lec_top = $(call grade_sources,rtl/lec_pkg.sv $(WRAPPERS) $(sort $(wildcard 
   $(ECO_SRC)/rtl/lec_lane_limit.sv
 
 GRADE_SETTINGS = flow/grade_1100.tcl
+# release 1.2 of the grade adds the spare cells' and the recovery stages, and
+# the partitions repair hold once more on their extracted routes, as the top
+PLACE_INPUT = 5_spares
+FINISH_INPUT = 8_recover
+ROUTE_HOLD_lec_lane = flow/hold_route.tcl
+ROUTE_HOLD_lec_density = flow/hold_route.tcl
 SIGNOFF_SUFFIX = _1100
 endif
 

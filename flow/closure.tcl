@@ -53,7 +53,7 @@ proc load_corners {db {tree_built 1}} {
   foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
   }
-  set_dont_use $::env(DONT_USE)
+  apply_dont_use
   read_db $::results/$db
   read_sdc $::env(SDC_FILE)
   if {$tree_built} {

@@ -2,6 +2,31 @@ set level $::env(LEVEL)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
+
+# cells that no layout step may choose
+set dont_use_cells $::env(DONT_USE)
+set dont_use_exceptions {}
+# cells that only hold repair may choose, such as the kit's delay cells,
+# which the resizer would otherwise take as its smallest buffers
+set hold_only_cells {}
+# the checkpoints that detailed placement and the finishing stage start from
+set place_input 5_gpl.odb
+set finish_input 8_route.odb
+# cells that only setup repair may choose, such as a speed grade's SLVT;
+# buffer insertion, electrical and hold repair keep to the rest
+set setup_only_cells {}
+# the port buffer, or none for the smallest strongest buffer
+set port_buffer_cell {}
+# a delay cell for the input buffers of port registers, or none, and the
+# setup slack that a port ahead of logic must have to take it too
+set port_delay_cell {}
+set port_delay_setup_room {}
+set port_delay_fanout 4
+# scan chains stitched by clock gate first, then by place
+set scan_by_gate 0
+# no port buffer where the partition pin behind the port reads nothing
+set unbuffer_unread_ports 0
+
 source $flow_dir/$level.tcl
 
 # Settings files named in FLOW_SETTINGS (a level's late settings, a speed
@@ -15,11 +40,161 @@ proc source_settings {} {
 }
 source_settings
 
+proc apply_dont_use {} {
+  set_dont_use $::dont_use_cells
+  if {[llength $::dont_use_exceptions]} {
+    unset_dont_use $::dont_use_exceptions
+  }
+}
+
+proc repair_hold {args} {
+  if {[llength $::hold_only_cells]} {
+    unset_dont_use $::hold_only_cells
+  }
+  repair_timing -hold {*}$args
+  if {[llength $::hold_only_cells]} {
+    set_dont_use $::hold_only_cells
+  }
+}
+
 proc read_libraries {} {
   foreach lib $::env(LIB_FILES) {
     read_liberty $lib
   }
-  set_dont_use $::env(DONT_USE)
+  apply_dont_use
+}
+
+proc hold_back_setup_cells {} {
+  if {[llength $::setup_only_cells]} {
+    set_dont_use $::setup_only_cells
+  }
+}
+
+proc release_setup_cells {} {
+  if {[llength $::setup_only_cells]} {
+    unset_dont_use $::setup_only_cells
+    # the kit's own bars stay
+    apply_dont_use
+  }
+}
+
+# The input buffer of a port register, or of a scan chain's first flop,
+# becomes a delay cell. The input's minimum delay counts from the mean clock
+# arrival and these registers are clocked later, so each such path needs
+# hold delay, which the buffer that the port needs anyway can carry.
+proc delay_port_buffers {} {
+  if {$::port_delay_cell eq ""} {
+    return
+  }
+  set master [[ord::get_db] findMaster $::port_delay_cell]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match input* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set registers 1
+    set blocks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      set load [[$iterm getInst] getMaster]
+      if {![regexp {^(DFF|SDF)} [$load getName]] || [[$iterm getMTerm] getName] ni {D SI}} {
+        set registers 0
+      }
+      incr blocks [$load isBlock]
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    if {$registers} {
+      $inst swapMaster $master
+      incr count
+    } elseif {$::port_delay_setup_room ne "" && !$blocks && [llength [$net getITerms]] <= $::port_delay_fanout + 1} {
+      lappend others $inst
+    }
+  }
+  puts "port buffers: $count input buffers of port registers are $::port_delay_cell"
+
+  # A port that reaches its registers through a little logic takes the
+  # delay cell too where its setup slack leaves room for it. A partition's
+  # pin is left alone, since the partition's own port buffer may carry one.
+  if {![info exists others]} {
+    return
+  }
+  estimate_parasitics -placement
+  set roomy {}
+  foreach inst $others {
+    set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+    if {$slack > $::port_delay_setup_room} {
+      lappend roomy $inst
+    }
+  }
+  foreach inst $roomy {
+    $inst swapMaster $master
+  }
+  puts "port buffers: [llength $roomy] of [llength $others] input buffers ahead of logic are $::port_delay_cell"
+}
+
+# A port whose only load is a partition pin that the partition's view gives
+# no arc reads nothing, so its buffer drives nothing either: take the buffer
+# out and join the port to the pin.
+proc unread_partition_pin {iterm} {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  foreach edge [concat [get_timing_edges -to $pin] [get_timing_edges -from $pin]] {
+    foreach end {from_pin to_pin} {
+      set other [get_property $edge $end]
+      if {$other ne $pin && [get_full_name [get_property $other instance]] eq [$inst getName]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc unbuffer_unread_ports {} {
+  if {!$::unbuffer_unread_ports} {
+    return
+  }
+  set block [ord::get_db_block]
+  set removed {}
+  foreach inst [$block getInsts] {
+    if {![string match input* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL" || [llength [$input getBTerms]] != 1} {
+      continue
+    }
+    set loads {}
+    set unread 1
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      lappend loads $iterm
+      if {![unread_partition_pin $iterm]} {
+        set unread 0
+      }
+    }
+    if {!$unread || [llength $loads] == 0 || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    lappend removed [[lindex [$input getBTerms] 0] getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  puts "port buffers: none on [llength $removed] ports whose partition pin reads nothing: [lsort -dictionary $removed]"
 }
 
 proc set_wire_values {} {

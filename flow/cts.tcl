@@ -60,6 +60,9 @@ if {[llength $macro_clocks]} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
     lassign [net_driver $net] kind driver
     if {$kind ne "cell" || ![is_repeater [$driver getInst]]} {
       continue
@@ -152,9 +155,15 @@ estimate_parasitics -placement
 report_corner_timing tree_budgets
 
 # setup at the slow corner, hold at the fast one
+hold_back_setup_cells
 repair_design
+release_setup_cells
 repair_timing -setup -setup_margin $setup_margin_late
-repair_timing -hold -hold_margin $hold_margin_late
+hold_back_setup_cells
+
+# the tree before hold repair, for the hold classes
+save_stage 7_prehold
+repair_hold -hold_margin $hold_margin_late
 
 # A hold buffer can land in front of a wide memory input, such as a write
 # mask bit that fans out to 16 pins, and break the slew limit there.

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/closure.tcl
-load_corners 8_route.odb
+load_corners $finish_input
 
 # fill every gap in the rows; decaps are left out because after routing
 # they can break the spacing to wires

@@ -6,9 +6,15 @@ set block [ord::get_db_block]
 # Hold at the top is repaired once, here, on the extracted routes. Before
 # routing, the estimates put the top's registers about 10 ps late against
 # the partitions' clock pins at the fast corner, and hold repair there
-# buffered a skew that routing takes away.
+# buffered a skew that routing takes away. The grade's partitions come here
+# too, for the few short scan links that detailed routing takes below the
+# margin after the repair on the global routes.
 read_spef $reports/route.spef
 report_corner_timing hold_start
+
+# the routed level before hold repair, for the hold classes
+save_stage 8_prehold
+file copy -force $reports/route.spef $reports/prehold.spef
 
 set start_cells [dict create]
 foreach inst [$block getInsts] {
@@ -37,7 +43,8 @@ set eco_hold_options {}
 if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
   source $::env(ECO_HOOK)
 }
-repair_timing -hold -hold_margin $hold_margin_routed {*}$eco_hold_options
+hold_back_setup_cells
+repair_hold -hold_margin $hold_margin_routed {*}$eco_hold_options
 unset_dont_touch [get_cells [dict keys $start_cells]]
 
 hold_unchanged 1

@@ -47,10 +47,13 @@ report_stage_timing global_route_first -global_routing
 # Repair on the global routes. Legalizing the repaired cells and routing
 # them again takes back part of the gain in a crowded top, so the repair
 # runs in rounds, each on the routes of the one before.
+hold_back_setup_cells
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   repair_design
+  release_setup_cells
   repair_timing -setup -setup_margin $setup_margin_late
-  repair_timing -hold -hold_margin $hold_margin_late
+  hold_back_setup_cells
+  repair_hold -hold_margin $hold_margin_late
   repair_timing -setup_margin $setup_margin_late -hold_margin $hold_margin_late
 
   # a hold buffer can land in front of a wide memory input, such as a write

@@ -68,6 +68,35 @@ foreach name $names {
   set ordered [lsort -integer -index 1 $ordered]
   set ordered [lsort -integer -index 0 $ordered]
 
+  # Flops behind different clock gates share little of the tree, so a chain
+  # link between them carries their skew and the derate on both branches
+  # into the shift path's hold check. With scan_by_gate the chains take the
+  # flops gate by gate, the gates in the order of their flops' mean place.
+  if {$scan_by_gate} {
+    set members [dict create]
+    set position 0
+    foreach entry $ordered {
+      dict lappend members [clock_gate [lindex $entry 3]] [list $position $entry]
+      incr position
+    }
+    set ranked {}
+    dict for {gate entries} $members {
+      set sum 0
+      foreach entry $entries {
+        incr sum [lindex $entry 0]
+      }
+      lappend ranked [list [expr {double($sum) / [llength $entries]}] $gate]
+    }
+    set regrouped {}
+    foreach item [lsort -real -index 0 $ranked] {
+      foreach entry [dict get $members [lindex $item 1]] {
+        lappend regrouped [lindex $entry 1]
+      }
+    }
+    set ordered $regrouped
+    puts "scan stitch: $name flops taken gate by gate, [dict size $members] gates"
+  }
+
   set count [llength $ordered]
   set pieces [dict get $chains $name]
   for {set piece 0} {$piece < $pieces} {incr piece} {
@@ -79,6 +108,30 @@ foreach name $names {
     }
     if {[llength $chain] > $scan_chain_limit} {
       error "chain $port of $name holds [llength $chain] flops, over $scan_chain_limit"
+    }
+
+    # Taken gate by gate, a chain can end far from its scan_out pin, and the
+    # top's scan budget has no room for that wire: the flop nearest the pin
+    # moves to the chain's end.
+    if {$scan_by_gate} {
+      set pin_box [[lindex [[$block findBTerm "scan_out\[$port\]"] getBPins] 0] getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set nearest -1
+      set best {}
+      set index 0
+      foreach inst $chain {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {![first_synchronizer_stage $inst] && ($best eq "" || $distance < $best)} {
+          set nearest $index
+          set best $distance
+        }
+        incr index
+      }
+      if {$nearest >= 0} {
+        set chain [concat [lreplace $chain $nearest $nearest] [list [lindex $chain $nearest]]]
+      }
     }
 
     # no chain may end on the first stage of a synchronizer

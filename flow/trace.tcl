@@ -43,6 +43,26 @@ proc clock_source {net} {
   return $source
 }
 
+# the clock gate nearest a flop on its clock net, or none
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    lassign [net_driver $net] kind driver
+    if {$kind ne "cell"} {
+      return none
+    }
+    set gate [$driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      return [$gate getName]
+    }
+    if {![is_repeater $gate]} {
+      return none
+    }
+    set net [[$gate findITerm A] getNet]
+  }
+  return none
+}
+
 proc flop_domain {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
