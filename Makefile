@@ -311,6 +311,7 @@ FORCE:
 include eco.mk
 include handoff.mk
 include hold.mk
+include leakage.mk
 
 # the project's own checks of what the sign-off command does not measure,
 # and each of them on a spoiled input
