@@ -15,8 +15,45 @@ if {$level eq "lec_top"} {
 # Release 1.2 of the grade: hold fixed at its causes, hold and slew buffers in
 # RVT and LVT, spare cells, and leakage recovery after routing.
 
-# layout cells: the kit's delay cells are kept for hold repair
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# Layout cells, by reason. A cell that no group below names is free, also
+# where the kit's stock list bars it, such as FILLERxp5, NAND2x1p5, NOR2x1p5
+# and the xp cells that drive at least 8 fF.
+
+# delay cells: hold repair frees the RVT and LVT ones through hold_only_cells,
+# because as plain buffers the resizer takes them as its smallest buffers
+set dont_use_cells {
+  HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+}
+
+# Drive: in RVT at the slow corner these reach the 320 ps transition limit at
+# 7.6 fF or less, below the 7.9 fF that 1% of the nets of x1 logic exceed in
+# the routed lane. They are barred in every flavour, because repair and
+# leakage recovery move cells between flavours.
+lappend dont_use_cells \
+  INVxp33_ASAP7_75t_* NAND2xp33_ASAP7_75t_* NOR2xp33_ASAP7_75t_* NOR3xp33_ASAP7_75t_* \
+  NOR4xp25_ASAP7_75t_* NOR5xp2_ASAP7_75t_* NAND5xp2_ASAP7_75t_* \
+  AOI21xp33_ASAP7_75t_* OAI21xp33_ASAP7_75t_* AOI22xp33_ASAP7_75t_* OAI22xp33_ASAP7_75t_* \
+  AOI211xp5_ASAP7_75t_* OAI211xp5_ASAP7_75t_* AOI221xp5_ASAP7_75t_* OAI221xp5_ASAP7_75t_* \
+  AOI222xp33_ASAP7_75t_* AOI31xp33_ASAP7_75t_* OAI31xp33_ASAP7_75t_* \
+  AOI311xp33_ASAP7_75t_* OAI311xp33_ASAP7_75t_* AOI32xp33_ASAP7_75t_* OAI32xp33_ASAP7_75t_* \
+  AOI321xp33_ASAP7_75t_* OAI321xp33_ASAP7_75t_* AOI322xp5_ASAP7_75t_* OAI322xp33_ASAP7_75t_* \
+  AOI33xp33_ASAP7_75t_* OAI33xp33_ASAP7_75t_* AOI331xp33_ASAP7_75t_* OAI331xp33_ASAP7_75t_* \
+  AOI332xp33_ASAP7_75t_* OAI332xp33_ASAP7_75t_* AOI333xp33_ASAP7_75t_* OAI333xp33_ASAP7_75t_* \
+  A2O1A1O1Ixp25_ASAP7_75t_* O2A1O1Ixp33_ASAP7_75t_*
+
+# scan flops: the scan swap places its own, and the negative-edge ones have
+# no register to serve
+lappend dont_use_cells SDFH*_ASAP7_75t_* SDFL*_ASAP7_75t_*
+
+# clock gates: the design places its own from the sources
+lappend dont_use_cells ICG*_ASAP7_75t_*
+
+# a flop without a scan twin, negative-edge flops and latches, of which the
+# design has none
+lappend dont_use_cells DFFHQx4_ASAP7_75t_* DFFLQN*_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
+  DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*
+
+# the kit's delay cells, for hold repair only
 set hold_only_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
   HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

@@ -546,7 +546,7 @@ foreach anchor $anchors {
   lassign $anchor id site anchor_x anchor_y
   set tie [odb::dbInst_create $block $tie_low_master ${prefix}_tielo]
   place_spare $tie $id $site
-  set net [odb::dbNet_create $block ${prefix}_tielo]
+  set net [odb::dbNet_create $block ${prefix}_low]
   [$tie findITerm L] connect $net
   lappend tie_nets [$net getName]
 
@@ -675,7 +675,7 @@ foreach inst [$block getInsts] {
 set spare_count [expr {$cluster * $cluster_cells}]
 set share [expr {double($spare_count) / $logic_cells}]
 set out [open $reports/spares.txt w]
-puts $out "spare cells of $level\n"
+puts $out "spare cells of $level, written by flow/spares.tcl\n"
 puts $out "logic cells [format_count $logic_cells]: standard cells of class CORE (no taps, endcaps,"
 puts $out "fillers, tie cells, macros or spares), less those named as the layout tool's"
 puts $out "insertions ([join $spare_inserted_patterns {, }])\n"
