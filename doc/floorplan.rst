@@ -428,3 +428,123 @@ regions. The grade's top therefore places every signal pin where release
 1.0's routed top has it, from the table ``flow/lec_top_pins.tcl`` that
 ``make grade-pins`` writes from 1.0's top, and the targets check compares the
 two abstracts pin by pin.
+
+Revision 1.2 of the grade
+-------------------------
+
+Revision 1.2 changes the grade's layout below the first routing metal for the
+last time before a metal-only change, and changes nothing of the function,
+the outlines, the pins, the macro places or the power grid. Its hold plan is
+in *Timing budgets*, section *Revision 1.2 of the grade: hold*. The layout
+changes are these.
+
+Clock trees
+   The memories' clock pins hang three levels above the registers' leaves,
+   on BUFx12f in LVT, so that a memory is clocked with or ahead of the
+   registers that write it (two levels on BUFx4f at 1.1).
+
+Scan chains
+   Each chain takes its flops clock gate by clock gate, the gates in the
+   order of their place along the chain's band, and ends on the flop nearest
+   its ``scan_out`` pin.
+
+Port buffers
+   Port buffers are BUFx2 in RVT. At the top, the input buffer of each port
+   that reaches its registers directly, or through up to four cells with
+   150 ps of setup slack at placement, is the delay cell HB4xp67.
+
+Threshold flavours
+   Setup repair is the only step that may take SLVT cells. Buffering, design
+   repair and hold repair keep to RVT and LVT. After routing, the recovery
+   stage (``8_recover``) moves every cell whose slack allows it to the next
+   slower flavour of the same cell (SLVT to LVT, then LVT to RVT), keeps each
+   endpoint at or above the lower of its own slack and the routed level's
+   worst slack (never below 0), and keeps hold at FF at or above 5 ps or its
+   start. Clock cells, clock gates and spare cells keep their flavour.
+
+Spare cells
+   The spare stage (``5_spares``) runs after global placement, before
+   detailed placement and the tree, and places clusters of spare cells on a
+   regular grid over the standard-cell area, so that every row site lies
+   within 20 um of a cluster (19.5 um is planned, since a cluster spreads over
+   about a micrometre). The partitions take one grid over the core, 25 um a
+   pitch, which gives 18 clusters each. The top's standard-cell area is the
+   region north of the density partition, the column between it and the
+   lanes, the three channels between the lanes and the west and east strips;
+   each takes a grid of its own with the fewest points that reach all its
+   sites, 41 clusters in all.
+
+   Each cluster holds one non-scan flop (DFFHQNx1), INVx1 and INVx2, BUFx2
+   and BUFx4, NAND2x1, NOR2x1, AOI21x1, OAI22x1, XOR2x1 and AO32x1, all in
+   RVT, and a TIELO that drives every spare input of the cluster, flop clocks
+   included, with a TIEHI left open for a change that needs a high. Outputs
+   are left open. The partitions aim at 2% of their logic cells, and the
+   cells above the minimum go to the functions that the level's synthesized
+   netlist uses most (inverters, flops, AO32, OAI22 and XOR2), so a lane
+   cluster holds 18 cells (two flops, two of each inverter, two OAI22, two
+   XOR2, three AO32) and a density cluster 16. The top needs 41 clusters to
+   reach every site, and the minimum cluster of 11 cells then gives 2.51% of
+   its logic cells, above the 2% aimed at.
+
+   The spares are fixed, kept from repair, sizing and the recovery, and take
+   no scan chain and no clock tree. The later stages place around them.
+   Their cells, places and picture are in the integration notes, section
+   *Spare cells*.
+
+Layout cells
+   Synthesis keeps its own list of barred cells. The layout's list in
+   ``flow/grade_1100.tcl`` is set cell by cell, and a cell that the kit's
+   stock list bars is free unless one of the reasons below applies.
+
+   Drive
+      A cell is barred where its output transition at the slow corner, in
+      RVT, reaches the libraries' 320 ps limit at a load that small gates meet
+      in the design: in the routed lane 1% of the nets driven by x1 logic
+      carry more than 7.9 fF (7.2 fF in the density partition). The xp33,
+      xp25 and xp2 cells and the xp5 cells with three or more series inputs
+      reach 320 ps at 4.1 to 7.6 fF; NAND4xp25 reaches it at 8.6 fF and the
+      freed cells at 10.5 fF or more. The same cells are barred in LVT and
+      SLVT, since setup repair and the recovery move cells between flavours.
+   Pin access
+      Every xp and x1p cell in each flavour, and the scan, clock-gate, latch
+      and negative-edge cells in RVT, was routed beside common cells, beside a
+      copy of itself and beside the next candidate in both row orientations
+      (``flow/dont_use_trial.tcl``). Every pin had access points and every
+      route ended clean, so no cell is barred for pin access.
+   Function
+      The scan swap places the scan flops, the sources place the clock gates,
+      DFFHQx4 has no scan twin, and the design has no negative-edge register
+      and no latch.
+   Delay cells
+      HB1xp67 to HB4xp67 are barred and freed for hold repair only, in RVT and
+      LVT.
+
+   ===============================================  ==========  ===========
+   cells (each in R, L and SL)                      decision    reason
+   ===============================================  ==========  ===========
+   INVxp33, NAND2xp33, NOR2xp33, NOR3xp33,          barred      drive
+   NOR4xp25, NOR5xp2, NAND5xp2, AOI21xp33,
+   OAI21xp33, AOI22xp33, OAI22xp33, AOI211xp5,
+   OAI211xp5, AOI221xp5, OAI221xp5, AOI222xp33,
+   AOI31xp33, OAI31xp33, AOI311xp33, OAI311xp33,
+   AOI32xp33, OAI32xp33, AOI321xp33, OAI321xp33,
+   AOI322xp5, OAI322xp33, AOI33xp33, OAI33xp33,
+   AOI331xp33, OAI331xp33, AOI332xp33, OAI332xp33,
+   AOI333xp33, OAI333xp33, A2O1A1O1Ixp25,
+   O2A1O1Ixp33
+   SDFH*, SDFL*, ICG*, DFFHQx4, DFFLQN*, DFFLQx4,   barred      function
+   DHL*, DLL*
+   HB1xp67, HB2xp67, HB3xp67, HB4xp67               hold only   delay cell
+                                                    (R, L)
+   A2O1A1Ixp33, AOI21xp5, AOI22xp5, AOI31xp67,      free
+   FILLERxp5, HAxp5, INVxp67, MAJIxp5, NAND2x1p5,
+   NAND2xp5, NAND2xp67, NAND3xp33, NAND4xp25,
+   NAND4xp75, NOR2x1p5, NOR2xp67, NOR4xp75,
+   O2A1O1Ixp5, OAI21xp5, OAI222xp33, OAI22xp5,
+   OAI31xp67, XNOR2xp5, XOR2xp5
+   ===============================================  ==========  ===========
+
+   In trial builds of the lane and the density partition (run record 11),
+   about 4,000 freed cells took the place of larger ones in each level
+   (mostly INVxp67, OAI22xp5, XOR2xp5, NAND2xp5 and NOR2xp67), cell area fell
+   2.4% and 2.6%, and routing stayed clean.

@@ -197,3 +197,105 @@ bias and normalization logic) and at the top's ports (``pass2_valid`` into the
 ingress skid register, the scan outputs in ``func``). All of them lie inside
 one level, so the grade keeps 1.0's budgets by the rule above and closes each
 path in its own level.
+
+Revision 1.2 of the grade: hold
+-------------------------------
+
+Release 1.1 of the grade held 2,175 hold buffers in the lane, 2,403 in the
+density partition and 870 at the top, a tenth of each level's cells. The
+hold endpoints of its databases before hold repair (the tree with setup
+repaired for the partitions, the extracted routes for the top) were sorted by
+class at FF (``make GRADE=1100 hold-classes-1.1``, which builds release 1.1
+again from its commit with two checkpoints added). The libraries time a scan
+flop's SI and D pins whatever its enable, so ``func`` and ``shift`` list the
+same endpoints. Figures are in ps, medians except for the worst; the derate
+cost is the slack that the 5% derates take, and the CRPR credit the slack that
+pessimism removal gives back on the common part of the tree.
+
+===========  ==============  =====  =====  =====  ======  =======  =======  ======  ======  ======  ======
+level        class           < 10   < 0    worst  median  capture  derate   CRPR    hold    clock   data
+                             ps                           - launch cost     credit  time    to Q    path
+===========  ==============  =====  =====  =====  ======  =======  =======  ======  ======  ======  ======
+lane         scan into SI    173    21     -5.4   4.2     33.2     10.1     11.3    6.8     40.8    0.1
+lane         into memories   320    215    -21.6  -5.6    26.8     16.1     5.0     50.0    41.0    27.0
+lane         ports           241    224    -18.7  -12.9   21.7     17.7     0       2.6     0       19.9
+density      scan into SI    258    58     -15.4  6.3     34.9     11.4     16.4    6.8     38.0    0.1
+density      into memories   390    256    -23.1  -6.8    43.7     13.6     16.8    50.0    43.5    30.9
+density      ports           269    269    -34.5  -26.6   27.2     21.2     0       7.8     0       16.3
+density      flop to flop    8      0      6.6    8.9     33.2     19.5     5.3     4.0     41.0    7.8
+top          scan into SI    59     1      -3.5   7.9     41.8     12.0     24.0    6.9     38.4    0.1
+top          out of          137    135    -17.9  -15.2   218.3    23.4     7.3     7.8     211.3   0
+             partitions
+top          ports           582    575    -24.8  -14.8   34.9     29.3     0       5.8     0       32.7
+top          between clocks  4      0      8.4    9.3     37.5     30.6     0       7.7     36.9    25.6
+===========  ==============  =====  =====  =====  ======  =======  =======  ======  ======  ======  ======
+
+Every endpoint carries the 8 ps uncertainty. No endpoint crossed a
+partition's root clock gate with failing slack, and functional paths between
+registers failed nowhere. The top's ``out of partitions`` launch is the top's
+own latency to the partition's clock pin, and the partition's tree counts
+into its clock-to-output.
+
+Sorted by the class of the path that they serve, release 1.1's hold buffers
+were these (``flow/hold_buffers.tcl`` walks each chain to its driver and
+sinks):
+
+========  ============  =============  =====  ============  ===========
+level     scan into SI  memories       ports  root clock    flop to
+                        (in and out)          gate          flop
+========  ============  =============  =====  ============  ===========
+lane      362           600            1,082  93            38
+density   669           538            1,058  0             138
+top       5             269 (out of    526    0             70
+                        partitions)
+========  ============  =============  =====  ============  ===========
+
+The causes, and what the revision does with each:
+
+- Scan links. A chain ran along the placement whatever the clock gate of
+  each flop, so 167 of the lane's 173 and 256 of the density partition's 258
+  links joined flops behind different gates, whose branches share little of
+  the tree (33 ps apart at the median). The chains are now taken clock gate by
+  clock gate, the gates in the order of their flops' place along the chain's
+  band, and each chain ends on the flop nearest its ``scan_out`` pin, since a
+  gate's last flop can lie far from it and the top's scan budget has no room
+  for that wire.
+- Memories. The memories' clock pins were hung on their own buffers two
+  levels above the registers' leaves, on BUFx4f, and still arrived 27 to 44 ps
+  after the registers that write them, with 50 ps of hold at the macro pin.
+  They now hang three levels above the leaves on BUFx12f, so that the memory
+  clock arrives with or ahead of the launching registers.
+- Ports. An input's minimum delay of 0 counts from the level's mean clock
+  arrival, and the port registers sit on later branches (22 to 35 ps). Port
+  paths get no CRPR credit, so the whole derate of the capture branch counts.
+  The budget is the specification's and stays. At the top, where most port
+  endpoints are (``pass2_data`` and the AXI inputs), the input buffer of each
+  port that feeds registers directly, or through at most four cells with
+  150 ps of setup slack at placement, is the delay cell HB4xp67 (about 35 ps
+  at FF) in place of a buffer. In the partitions the same delay counts into
+  the top's paths to their pins: in a trial it took 62 ps from the setup
+  credit of the density partition's ``pass1_data`` pins and failed the top by
+  34 ps, so the partitions leave their port hold to the repair.
+- Out of partitions. The top's registers behind the partitions' outputs were
+  clocked late against the partitions' clock pins. With the partitions'
+  memories and chains changed, their views changed too, and in the
+  revision's build no such endpoint lies below 10 ps.
+
+What is left goes to hold repair, which may take the kit's delay cells
+HB1xp67 to HB4xp67 in RVT and LVT and nothing else of that family. Offered
+as plain buffers they were taken by the resizer as its smallest buffer (a
+lane output port's buffer became HB1xp67 and slowed ``scan_out`` by 180 ps).
+The partitions repair hold after the tree and on the global routes with a
+10 ps margin, and once more on their extracted routes with 8 ps, for the few
+short scan links that detailed routing takes below it; the top repairs it on
+its extracted routes only, with 5 ps. Setup repair is the only step that may
+take SLVT cells, and works with 30 ps of room, which the leakage recovery
+after routing gives back where slack allows.
+
+In the revision's build before hold repair (``make GRADE=1100
+hold-classes``, run record 11), the lane had 287 endpoints below 10 ps (222
+below 0, all of them ports), the density partition 311 (275, of them 269
+ports) and the top 72 (61, all ports). No memory endpoint was below 0 and the
+scan links fell from 173 to 11 in the lane and from 258 to 17 in the density
+partition. Hold repair then took 581, 1,022 and 35 hold buffers, against
+2,175, 2,403 and 870.
