@@ -26,6 +26,8 @@ set port_delay_fanout 4
 set scan_by_gate 0
 # no port buffer where the partition pin behind the port reads nothing
 set unbuffer_unread_ports 0
+# setup slack that hold repair on the extracted routes leaves, or none
+set hold_setup_margin {}
 
 source $flow_dir/$level.tcl
 
@@ -138,8 +140,8 @@ proc delay_port_buffers {} {
 }
 
 # A port whose only load is a partition pin that the partition's view gives
-# no arc reads nothing, so its buffer drives nothing either: take the buffer
-# out and join the port to the pin.
+# no arc reads nothing, so its buffer drives nothing either: the buffer goes,
+# and the port and the pin are left unconnected.
 proc unread_partition_pin {iterm} {
   set inst [$iterm getInst]
   if {![[$inst getMaster] isBlock]} {
@@ -188,7 +190,6 @@ proc unbuffer_unread_ports {} {
     }
     foreach iterm $loads {
       $iterm disconnect
-      $iterm connect $input
     }
     lappend removed [[lindex [$input getBTerms] 0] getName]
     odb::dbInst_destroy $inst

@@ -93,6 +93,12 @@ if {$level ne "lec_top"} {
   set hold_margin_routed 8
 }
 
+# A hold buffer on the extracted routes took the top's pass2_valid path to
+# +5 ps of setup in one build, so the top's hold step keeps 20 ps.
+if {$level eq "lec_top"} {
+  set hold_setup_margin 20
+}
+
 # setup repaired with room that the leakage recovery then gives back
 set setup_margin 30
 set setup_margin_late 30

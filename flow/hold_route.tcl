@@ -43,6 +43,9 @@ set eco_hold_options {}
 if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
   source $::env(ECO_HOOK)
 }
+if {$hold_setup_margin ne ""} {
+  lappend eco_hold_options -setup_margin $hold_setup_margin
+}
 hold_back_setup_cells
 repair_hold -hold_margin $hold_margin_routed {*}$eco_hold_options
 unset_dont_touch [get_cells [dict keys $start_cells]]
