@@ -24,8 +24,6 @@ set port_delay_setup_room {}
 set port_delay_fanout 4
 # scan chains stitched by clock gate first, then by place
 set scan_by_gate 0
-# no port buffer where the partition pin behind the port reads nothing
-set unbuffer_unread_ports 0
 # setup slack that hold repair on the extracted routes leaves, or none
 set hold_setup_margin {}
 
@@ -137,65 +135,6 @@ proc delay_port_buffers {} {
     $inst swapMaster $master
   }
   puts "port buffers: [llength $roomy] of [llength $others] input buffers ahead of logic are $::port_delay_cell"
-}
-
-# A port whose only load is a partition pin that the partition's view gives
-# no arc reads nothing, so its buffer drives nothing either: the buffer goes,
-# and the port and the pin are left unconnected.
-proc unread_partition_pin {iterm} {
-  set inst [$iterm getInst]
-  if {![[$inst getMaster] isBlock]} {
-    return 0
-  }
-  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  foreach edge [concat [get_timing_edges -to $pin] [get_timing_edges -from $pin]] {
-    foreach end {from_pin to_pin} {
-      set other [get_property $edge $end]
-      if {$other ne $pin && [get_full_name [get_property $other instance]] eq [$inst getName]} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
-proc unbuffer_unread_ports {} {
-  if {!$::unbuffer_unread_ports} {
-    return
-  }
-  set block [ord::get_db_block]
-  set removed {}
-  foreach inst [$block getInsts] {
-    if {![string match input* [$inst getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    set input [[$inst findITerm A] getNet]
-    if {$output eq "NULL" || $input eq "NULL" || [llength [$input getBTerms]] != 1} {
-      continue
-    }
-    set loads {}
-    set unread 1
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] eq $inst} {
-        continue
-      }
-      lappend loads $iterm
-      if {![unread_partition_pin $iterm]} {
-        set unread 0
-      }
-    }
-    if {!$unread || [llength $loads] == 0 || [llength [$output getBTerms]] > 0} {
-      continue
-    }
-    foreach iterm $loads {
-      $iterm disconnect
-    }
-    lappend removed [[lindex [$input getBTerms] 0] getName]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-  }
-  puts "port buffers: none on [llength $removed] ports whose partition pin reads nothing: [lsort -dictionary $removed]"
 }
 
 proc set_wire_values {} {

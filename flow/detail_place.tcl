@@ -8,7 +8,6 @@ if {$port_buffer_cell eq ""} {
 } else {
   buffer_ports -buffer_cell $port_buffer_cell
 }
-unbuffer_unread_ports
 delay_port_buffers
 repair_design
 clear_repeater_channels

@@ -79,11 +79,6 @@ if {$level eq "lec_top"} {
   set port_delay_setup_room 150
 }
 
-# no input buffer on a top port that nothing reads
-if {$level eq "lec_top"} {
-  set unbuffer_unread_ports 1
-}
-
 # spare cells and leakage recovery as stages of their own
 set place_input 5_spares.odb
 set finish_input 8_recover.odb

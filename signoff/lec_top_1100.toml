@@ -77,25 +77,3 @@ reason = "the reset synchronizers are kept out of the scan chains, so shift leav
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are word aligned, so the slave ignores the byte offset within a word"
-
-[[allow]]
-what = "unread_input"
-names = [
-  "pass1_data[0]", "pass1_data[1]", "pass1_data[2]", "pass1_data[3]", "pass1_data[42]", "pass1_data[43]",
-  "pass1_data[64]", "pass1_data[65]", "pass1_data[66]", "pass1_data[67]", "pass1_data[106]", "pass1_data[107]",
-  "pass1_data[128]", "pass1_data[129]", "pass1_data[130]", "pass1_data[131]", "pass1_data[170]", "pass1_data[171]",
-  "pass1_data[192]", "pass1_data[193]", "pass1_data[194]", "pass1_data[195]", "pass1_data[234]", "pass1_data[235]",
-]
-reason = "each slot's shape code (bits 3:0) and the two highest bits of its y (43:42) are read by neither pass, so the top gives them no buffer"
-
-[[allow]]
-what = "undriven"
-names = [
-  "u_density.pass1_data[0]", "u_density.pass1_data[1]", "u_density.pass1_data[2]", "u_density.pass1_data[3]",
-  "u_density.pass1_data[42]", "u_density.pass1_data[43]", "u_density.pass1_data[64]", "u_density.pass1_data[65]",
-  "u_density.pass1_data[66]", "u_density.pass1_data[67]", "u_density.pass1_data[106]", "u_density.pass1_data[107]",
-  "u_density.pass1_data[128]", "u_density.pass1_data[129]", "u_density.pass1_data[130]", "u_density.pass1_data[131]",
-  "u_density.pass1_data[170]", "u_density.pass1_data[171]", "u_density.pass1_data[192]", "u_density.pass1_data[193]",
-  "u_density.pass1_data[194]", "u_density.pass1_data[195]", "u_density.pass1_data[234]", "u_density.pass1_data[235]",
-]
-reason = "the density partition's pins for the unread pass1_data bits reach no cell inside it (unread inputs of its own sign-off), so the top leaves them open"
