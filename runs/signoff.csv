@@ -13,18 +13,18 @@ lec_density,synth_cells,13419
 lec_density,timed_endpoints,15956
 lec_density,wire_length_um,96440.9
 lec_density_1100,bench_pass2_shots_per_kcycle,3876
-lec_density_1100,cell_area_um2,2746.84
+lec_density_1100,cell_area_um2,2588.36
 lec_density_1100,core_area_um2,9473.5
 lec_density_1100,die_area_um2,9928.4
 lec_density_1100,excepted_endpoints,0
 lec_density_1100,exceptions,2
-lec_density_1100,hold_slack_ns,0.008491
+lec_density_1100,hold_slack_ns,0.013649
 lec_density_1100,period_ns,0.909
-lec_density_1100,power_mw,39.1568
-lec_density_1100,setup_slack_ns,0.01924
+lec_density_1100,power_mw,38.4392
+lec_density_1100,setup_slack_ns,0.043613
 lec_density_1100,synth_cells,14173
 lec_density_1100,timed_endpoints,15956
-lec_density_1100,wire_length_um,92780.5
+lec_density_1100,wire_length_um,92398.8
 lec_lane,bench_pass2_shots_per_kcycle,3876
 lec_lane,cell_area_um2,2853.45
 lec_lane,core_area_um2,10013
@@ -39,18 +39,18 @@ lec_lane,synth_cells,15982
 lec_lane,timed_endpoints,15802
 lec_lane,wire_length_um,102315
 lec_lane_1100,bench_pass2_shots_per_kcycle,3876
-lec_lane_1100,cell_area_um2,2934.92
+lec_lane_1100,cell_area_um2,2781.06
 lec_lane_1100,core_area_um2,10013
 lec_lane_1100,die_area_um2,10573.4
 lec_lane_1100,excepted_endpoints,0
 lec_lane_1100,exceptions,2
-lec_lane_1100,hold_slack_ns,0.008546
+lec_lane_1100,hold_slack_ns,0.008516
 lec_lane_1100,period_ns,0.909
-lec_lane_1100,power_mw,41.9877
-lec_lane_1100,setup_slack_ns,0.025232
+lec_lane_1100,power_mw,41.5867
+lec_lane_1100,setup_slack_ns,0.038029
 lec_lane_1100,synth_cells,16574
 lec_lane_1100,timed_endpoints,15862
-lec_lane_1100,wire_length_um,105554
+lec_lane_1100,wire_length_um,105209
 lec_lane_eco,bench_pass2_shots_per_kcycle,3876
 lec_lane_eco,cell_area_um2,2882.09
 lec_lane_eco,core_area_um2,10013
@@ -80,19 +80,19 @@ lec_top,synth_cells,18161
 lec_top,timed_endpoints,18860
 lec_top,wire_length_um,199440
 lec_top_1100,bench_pass2_shots_per_kcycle,3876
-lec_top_1100,cell_area_um2,3598.08
+lec_top_1100,cell_area_um2,3542.95
 lec_top_1100,core_area_um2,68172.6
 lec_top_1100,die_area_um2,69315.7
 lec_top_1100,excepted_endpoints,16
 lec_top_1100,exceptions,6
-lec_top_1100,hold_slack_ns,0.00462
+lec_top_1100,hold_slack_ns,0.006679
 lec_top_1100,max_delays_ns,2.727
 lec_top_1100,period_ns,0.909
-lec_top_1100,power_mw,217.199
-lec_top_1100,setup_slack_ns,0.014269
+lec_top_1100,power_mw,214.404
+lec_top_1100,setup_slack_ns,0.027807
 lec_top_1100,synth_cells,18002
 lec_top_1100,timed_endpoints,18860
-lec_top_1100,wire_length_um,204617
+lec_top_1100,wire_length_um,197549
 lec_top_eco,bench_pass2_shots_per_kcycle,3876
 lec_top_eco,cell_area_um2,3727.67
 lec_top_eco,core_area_um2,68172.6
