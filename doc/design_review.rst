@@ -8,7 +8,10 @@ reason for none), and the testbench run or layout run that covers it. The
 rows after DR-13 are faults that the project's own checks, the late change and
 the closure of every level found later. Rows DR-20 to DR-26 come from a review
 of the 1.1 GHz grade's plan, given only the requirements, the plan and the
-figures of run record 08, and DR-27 from the grade's targets check.
+figures of run record 08, and DR-27 from the grade's targets check. Rows
+DR-28 to DR-37 come from a review of the plan for revision 1.2 of the grade,
+given only its requirements, the plan (*Timing budgets* and *Floorplan and
+power grid*, sections on the revision) and the figures of run record 11.
 
 ======  ==========  ============================================  ============================================  ============================
 id      sever
@@ -151,4 +154,62 @@ DR-27   medium      The plan kept the pin plan of 1.0, but the    The grade's to
                     927 of the top's 1,014 signal pins within     pin.
                     their edge regions, so the chip could not
                     take either grade in the same place.
+DR-28   high        Ports, the largest hold class, were left to   The budget (minimum delay 0 at the mean       the grade top's sign-off
+                    repair in the partitions: the lane's port     arrival) is the specification's and stays. A  run, check slack; hold
+                    endpoints below 0 went from 224 to 222 and    delay cell in the partitions' port buffers    classes (run 11)
+                    the density partition's stayed at 269, and    cost the top 62 ps of setup at pass1_data in
+                    repair adds delay on the partitions' input    a trial, so the partitions keep their port
+                    paths that counts into the top's paths to     hold in repair, and the top's sign-off run
+                    their pins.                                   judges what that repair costs its setup.
+DR-29   high        The top's input buffers made delay cells      The run record and the integration notes      run 11, hold buffers; the
+                    (HB4xp67) do the work of hold buffers, and    give the top's hold buffers with and without  grade top's sign-off run,
+                    the targets counted only cells named as hold  these port buffers, by count and area, and    check slack
+                    buffers.                                      the integration notes give the added input
+                                                                  delay.
+DR-30   high        Every target was shown by the flow's figures  The targets are judged from the sign-off      the grade's sign-off runs,
+                    only, the top's setup moved between -34 and   runs of the clean build. The recovery keeps   check slack; flat timing
+                    +45 ps over small changes, and the recovery   every endpoint at or above the lower of its   check
+                    leaves many paths near the routed worst       own slack and the routed worst slack, and
+                    slack.                                        only slows data cells, so hold can only
+                                                                  rise.
+DR-31   high        The flow times scan_en at the functional      The libraries time the SI and D pins          the grade's sign-off runs in
+                    period, which sign-off does not, and the two  whatever the enable, so both modes list the   shift, check slack; scan
+                    modes were not listed apart.                  same hold endpoints, which Timing budgets     shift check
+                                                                  now says. The flow keeps scan_en free so
+                                                                  that shift paths get hold repair; its setup
+                                                                  at the functional period costs repair effort
+                                                                  only.
+DR-32   medium      The memories' earlier clock can cost hold on  None needed in the plan: memory reads showed  the grade's sign-off runs,
+                    their read paths and setup on their writes,   no hold endpoint below 10 ps in the           check slack; hold classes
+                    and the plan gave no figure for either.       revision, and setup at SS is the sign-off     (run 11)
+                                                                  run's.
+DR-33   medium      The equivalence, structure and scan checks    The spares check reads the spare list of the  sign-off checks equiv and
+                    were not planned for the spares and the       5_spares checkpoint and fails on any change;  structure; own checks spares
+                    reordered chains, and the chip team needs     the sign-off runs judge equivalence and       and scan shift
+                    the new chain order.                          structure with the spares in place, with no
+                                                                  waiver; the scan shift check flushes the new
+                                                                  chains.
+DR-34   medium      Idle power, static drop and leakage before    The leakage report gives TT and SS for each   make leakage (run 11); sign-
+                    and after recovery had no figure for any      level before and after recovery and for       off checks power and ir;
+                    level.                                        release 1.1; idle power and drop are the      idle-power check
+                                                                  sign-off run's and the idle-power check's.
+DR-35   medium      The spare distance rule did not state its     The distance is the straight line from a      spares check
+                    metric, and the share of logic cells could    cell's centre to the centre of the nearest
+                    not be reproduced from the cell count.        cluster. Logic cells are the level's
+                                                                  standard cells less those that the layout
+                                                                  inserts (port, clock, repair and hold
+                                                                  buffers), so the lane's 324 spares are 1.96%
+                                                                  of 16,536.
+DR-36   medium      The class analysis of release 1.1 came from   The rebuild repeats release 1.1 (2,175,       hold classes of release 1.1
+                    a rebuild, some hold buffers had no class in  2,403 and 870 hold buffers, as released).     and of the revision (run 11)
+                    the endpoint table, and the revision's hold   Buffers are classed by the path that they
+                    buffers were not split by class.              serve after repair, which also catches
+                                                                  endpoints that repair on global routes and
+                                                                  after routing found; the revision's buffers
+                                                                  are classed the same way.
+DR-37   low         The layout's cell list bars xp33 cells for    The rule is the load at which the transition  sign-off check electrical
+                    drive yet frees A2O1A1Ixp33, NAND3xp33 and    reaches 320 ps, not the name: those three     (transition and capacitance)
+                    OAI222xp33.                                   reach it at 10.5 fF or more. FILLERxp5 is a
+                                                                  filler, freed so that the finishing step may
+                                                                  use it.
 ======  ==========  ============================================  ============================================  ============================

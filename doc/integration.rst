@@ -543,3 +543,82 @@ maximum-delay exception gives the view up to 420 ps more slack than flat. The
 partitions' budgets of the grade are in Timing budgets, section Speed grade
 1.1 GHz, and in each partition's ``*_budgets.tsv``. A chip that runs the
 block at 1.0 GHz may use either grade. A chip at 1.1 GHz must use the grade.
+
+Revision 1.2 of the grade
+-------------------------
+
+Release 1.2 is a new base of the 1.1 GHz grade, meant for tape-out and for a
+later change in metal only. It replaces release 1.1's views in
+``build/handoff/grade_1100/signed``, with its own manifest. Its layers below
+the first routing metal are final: every later change of this base must be
+made in the routing layers, with the spare cells below.
+
+What is the same for the chip:
+
+- the top's LEF abstract (outline, 1,014 signal pins and 28 supply straps),
+  which the targets check compares with release 1.0's;
+- the ports, registers, function, resets, scan ports and the 50 chains of at
+  most 500 flops, and the port budgets, drivers and loads.
+
+What differs from release 1.1:
+
+- hold is met with about a quarter of 1.1's hold buffers (581, 1,022 and 35
+  in the lane, the density partition and the top, against 2,175, 2,403 and
+  870). At the top, 341 input buffers are the delay cell HB4xp67 in place of
+  BUFx2. Each adds about 35 ps at FF and 70 ps at SS to its port's path, and
+  loads the port with 0.72 fF against 0.53 fF for a BUFx2. The ports that
+  take one reach their registers directly or through at most four cells,
+  mostly ``pass2_data`` and the AXI write data and addresses;
+- the leakage of the standard cells fell by about two thirds (tables in run
+  record 11), since cells with slack to spare went back to the slower
+  flavours after routing. SLVT is now 0.8% of the lane's cells, 2.5% of the
+  density partition's and 0.1% of the top's;
+- every level holds spare cells (below);
+- the chains' membership and order follow the revision's placement, taken
+  clock gate by clock gate.
+
+The 24 ``pass1_data`` bits that carry each slot's shape code (bits 3:0, 67:64,
+131:128, 195:192) and the two highest bits of its y (43:42, 107:106, 171:170,
+235:234) are read by neither pass, so the density partition's timing view has
+no arc at them, and the top's view none at its ports. The AXI byte-offset bits
+``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` have no arc either, since the
+registers are word aligned, and the sign-off configuration lists them as
+unread inputs. Each of the 24 ``pass1_data`` ports still has an input buffer,
+which drives the density partition's pin and reaches no cell behind it: left
+without one, the port breaks the sign-off command's rule that a port meets a
+buffer before any logic, and with the partition's pin left open as well, its
+equivalence check, which holds every macro input to the synthesized netlist.
+The chip may leave all 28 inputs untimed, but must drive them to a valid
+level.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds clusters of spare cells for a change in metal only. A
+cluster holds a non-scan flop (DFFHQNx1), INVx1 and INVx2, BUFx2 and BUFx4,
+NAND2x1, NOR2x1, AOI21x1, OAI22x1, XOR2x1 and AO32x1, all in RVT, and a
+TIELO that ties every spare input of the cluster, the flops' clock pins
+included, with a TIEHI left open. The outputs are open. The spares are fixed
+and belong to no scan chain and no clock tree. Every placed cell lies within
+20 um of a cluster's centre.
+
+===========  ========  ==============================================  ===============  =======
+level        clusters  cells in each cluster                           spares + ties    share
+===========  ========  ==============================================  ===============  =======
+lec_lane     18        2 flops, 2 INVx1, 2 INVx2, BUFx2, BUFx4, NAND2,  324 + 36         1.96%
+                       NOR2, AOI21, 2 OAI22, 2 XOR2, 3 AO32
+lec_density  18        2 flops, 2 INVx1, INVx2, BUFx2, BUFx4, NAND2,    288 + 36         2.04%
+                       NOR2, AOI21, 2 OAI22, 2 XOR2, 2 AO32
+lec_top      41        one of each kind                                451 + 82         2.51%
+===========  ========  ==============================================  ===============  =======
+
+The share is of the level's logic cells, the standard cells less the port,
+clock, repair and hold buffers that the layout inserts. The names are
+``spare_cNN_<function>_<k>``, ``spare_cNN_tielo`` and ``spare_cNN_tiehi``, and
+the tie net of cluster NN is ``spare_cNN_low``. ``make GRADE=1100
+spare-tables`` writes each level's table of clusters with their places and a
+picture; the top's is below (the lanes and the density partition are the
+hatched blocks, the clusters red, each circle 20 um).
+
+.. image:: ../runs/pictures/grade_1_2_lec_top_spares.png
+   :width: 600

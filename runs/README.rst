@@ -38,6 +38,12 @@ run   record                       level             stage    setup WNS   setup 
 10    10_release_1_1.rst           lec_top_1100      signoff  +14.3 ps    0          +4.6 ps   0         0         0    3,598 um2
 10    10_release_1_1.rst           lec_lane_1100     signoff  +25.2 ps    0          +8.5 ps   0         0         0    2,935 um2
 10    10_release_1_1.rst           lec_density_1100  signoff  +19.2 ps    0          +8.5 ps   0         0         0    2,747 um2
+11    11_grade_revision.rst        lec_lane_1100     route    +35.0 ps    0          +10.7 ps  0         0         0    n/a
+11    11_grade_revision.rst        lec_density_1100  route    +42.1 ps    0          +14.0 ps  0         0         0    n/a
+11    11_grade_revision.rst        lec_top_1100      route    +45.2 ps    0          +6.5 ps   0         0         0    n/a
+11    11_grade_revision.rst        lec_lane_1100     signoff  +38.0 ps    0          +8.5 ps   0         0         0    2,781 um2
+11    11_grade_revision.rst        lec_density_1100  signoff  +43.6 ps    0          +13.6 ps  0         0         0    2,588 um2
+11    11_grade_revision.rst        lec_top_1100      signoff  +27.8 ps    0          +6.7 ps   0         0         0    3,543 um2
 ====  ===========================  ================  =======  ==========  =========  ========  ========  ========  ===  =========
 
 Overflow is the global router's count of gcell edges over capacity after the
@@ -53,4 +59,6 @@ grade's period of 909 ps, with no change to the layout. Of the rows of run
 ``func``), and the first top sign-off row its second layout, whose signal
 pins the pin placer had moved from release 1.0's; the last row is the top
 with 1.0's pins. Run 10 is the clean ``make signoff`` of release 1.1, whose
-runs of 1.0's five configurations repeat the figures of run 07.
+runs of 1.0's five configurations repeat the figures of run 07. The route
+rows of run 11 are the flow's figures of its last trial (trial 7) and its
+sign-off rows the runs of the grade's revision on commit 6bb0956.
