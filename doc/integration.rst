@@ -562,7 +562,7 @@ What is the same for the chip:
 
 What differs from release 1.1:
 
-- hold is met with about a quarter of 1.1's hold buffers (581, 1,022 and 35
+- hold is met with about a quarter of 1.1's hold buffers (581, 1,022 and 39
   in the lane, the density partition and the top, against 2,175, 2,403 and
   870). At the top, 341 input buffers are the delay cell HB4xp67 in place of
   BUFx2. Each adds about 35 ps at FF and 70 ps at SS to its port's path, and
