@@ -245,11 +245,34 @@ if {[llength $failing_rows]} {
 }
 close $out
 
-# clocks at every register, no loops
+# clocks at every register, no loops. The spare flops of the grade's
+# revision have their clock pins tied low by a tie cell and are unclocked by
+# design; each such pin is taken only if its net's driver is a TIELO cell.
+proc spare_clock_tied {name} {
+  if {![regexp {^(.*/)?spare_c\d+_\w+/CLK$} $name]} { return 0 }
+  if {[catch {
+    set net [get_nets -of_objects [get_pins $name]]
+    set drivers {}
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      lappend drivers [get_property [get_cells -of_objects $pin] ref_name]
+    }
+  }]} { return 0 }
+  return [expr {[llength $drivers] == 1 && [string match TIELO* [lindex $drivers 0]]}]
+}
 set text [string trim [captured {check_setup -verbose -no_clock -generated_clocks -loops}]]
-if {$text ne ""} {
+set spare_pins {}
+set other {}
+foreach line [split $text \n] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Warning: There (are|is) \d+ unclocked register/latch pins?\.$} $line]} { continue }
+  if {[spare_clock_tied $line]} { lappend spare_pins $line } else { lappend other $line }
+}
+if {[llength $other]} {
   fail "clock or loop warnings"
-  foreach line [lrange [split $text \n] 0 19] { note "  $line" }
+  foreach line [lrange $other 0 19] { note "  $line" }
+}
+if {[llength $spare_pins]} {
+  note "unclocked by design: [llength $spare_pins] spare flops' clock pins, each tied by a TIELO cell"
 }
 
 # unconstrained endpoints
