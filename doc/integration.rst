@@ -551,7 +551,10 @@ Release 1.2 is a new base of the 1.1 GHz grade, meant for tape-out and for a
 later change in metal only. It replaces release 1.1's views in
 ``build/handoff/grade_1100/signed``, with its own manifest. Its layers below
 the first routing metal are final: every later change of this base must be
-made in the routing layers, with the spare cells below.
+made in the routing layers, with the spare cells below. Its top view lies
+within 3.2 ps of flat timing at SS and 1.9 ps at FF at every port arc but the
+two resets, where the maximum-delay exception gives the view up to 404 ps
+more slack than flat (``make GRADE=1100 handoff-compare``, run 12).
 
 What is the same for the chip:
 
@@ -562,7 +565,7 @@ What is the same for the chip:
 
 What differs from release 1.1:
 
-- hold is met with about a quarter of 1.1's hold buffers (581, 1,022 and 39
+- hold is met with about a quarter of 1.1's hold buffers (581, 1,022 and 44
   in the lane, the density partition and the top, against 2,175, 2,403 and
   870). At the top, 341 input buffers are the delay cell HB4xp67 in place of
   BUFx2. Each adds about 35 ps at FF and 70 ps at SS to its port's path, and
@@ -573,6 +576,11 @@ What differs from release 1.1:
   record 11), since cells with slack to spare went back to the slower
   flavours after routing. SLVT is now 0.8% of the lane's cells, 2.5% of the
   density partition's and 0.1% of the top's;
+- the power at full load (the sign-off command's workload, run 12) is 41.6 mW
+  in a lane, 38.4 mW in the density partition and 214.4 mW for the whole
+  top, against 42.0, 39.2 and 217.2 mW at release 1.1; idle power is
+  8.59% of full load at 1.1 GHz (6.24 of 72.7 mW of the standard cells, run 12; 1.1: 8.47%); the static drop is 0.56%, 0.37% and 1.14% (1.1: 0.56%, 0.39%
+  and 1.15%);
 - every level holds spare cells (below);
 - the chains' membership and order follow the revision's placement, taken
   clock gate by clock gate.

@@ -93,3 +93,72 @@ and compared the views of both releases there: the grade's top view lies within 
 ``make ci`` in a clean checkout, with the grade's step, passed in 851 s at
 four threads while other runs shared the machine (the grade's step took
 183 s).
+
+Targets at release 1.1
+----------------------
+
+The grade's figures as the README's target table gave them at release 1.1,
+from this run, kept here since the table now gives release 1.2's:
+
+==============================  ========================  ======================================
+target                          limit                     release 1.1 (run 10)    
+==============================  ========================  ======================================
+core clock at SS                1.0 ns (grade 0.909 ns)   +25.2 ps (lane), +19.2 ps (density),
+                                at 0.63 V, 100 C, setup   +14.3 ps (top)
+                                slack not negative
+hold at FF                      not negative              +8.5, +8.5 and +4.6 ps, in the same
+                                                          order
+AXI clock                       the core clock divided    axi_clk at 1.818 ns, timed together
+                                by 2                      with clk
+setup and hold uncertainty      30 ps and 8 ps            as at release 1.0
+modes                           functional and scan       as at release 1.0
+                                shift at 100 MHz
+scan chains                     at most 500 flops, each   50 chains of 124 to 442 flops, all
+                                in one partition          shifted in simulation
+west inputs                     450 ps input delay        met (+48.4 ps setup at SS, flat)
+east outputs                    400 ps output delay       met (+33.4 ps hold at FF on out_data,
+                                                          flat)
+north AXI4-Lite                 1.1 ns both ways          met (+22.9 ps hold at FF, flat)
+port skew at port registers     5% of the period or 30    8.6 ps (top), 14.4 ps (lane), 12.8 ps
+                                ps                        (density)
+insertion delay and skew        measured, to the          top 439 ps (274), lanes 412 to 422 ps
+                                partitions' boundary      (250 to 259), density 422 ps (252);
+                                registers too             boundary registers 13 to 24 ps (15 to
+                                                          23) ahead of the top's port registers,
+                                                          at most 50 ps
+clock slew                      60 ps                     28.5 ps (top), 27.0 ps (lane), 27.8 ps
+                                                          (density); 38.0 ps at SS flat
+outline                         rectangular, 1.3:1        as at release 1.0, and the top's abstract
+                                                          equals 1.0's (targets check)
+die area (goals)                10,575, 9,930 and 69,320  as at release 1.0
+                                um2
+partition utilization           52%                       53.0% (lane), 52.8% (density)
+plain channels                  at most 12 um             as at release 1.0
+routing layers                  partitions M1 to M6, top  as at release 1.0
+                                to M7, supply on M8 and
+                                M9
+static IR drop                  3% per rail, 2% top, 1%   0.56% (lane), 0.39% (density), 1.15%
+                                each partition            (top), memories at 2.2, 1.65 and 0.55
+                                                          mW
+SLVT cells                      at most 35%               10.1% of logic cells in all (top 7.4%,
+                                                          lane 10.8%, density 11.2%), targets
+                                                          check
+idle power                      at most 15% of full load  8.47% at 1.1 GHz (6.49 of 76.6 mW),
+                                                          idle-power check
+pass-2 throughput               at least 3,600 shots per  3,876
+                                1,000 cycles
+map broadcast                   5 cycles                  as at release 1.0
+cells                           about 119,000 placed, 34  124,253 placed (26,657 top, 19,940
+                                SRAM macros               each lane, 17,836 density); 98,414
+                                                          logic cells
+size estimates                  lane 22,000, density      lane 16,574 (with the limit), density
+                                20,000, top 11,000        14,173, top 18,002 at synthesis
+late change: cells touched      under 5% of the lane's    not an ECO: the grade is laid out
+                                                          afresh
+late change: floorplan          unchanged                 the same outline, pins and macro
+                                                          places as 1.0
+flat timing across levels       setup and hold met in     setup +27.4 ps at SS, hold +4.6 ps at
+                                both modes                FF, both modes
+coverage and mutants            90% lines and branches;   as at 1.0
+                                85% and 70% of mutants
+==============================  ========================  ======================================

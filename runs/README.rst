@@ -44,6 +44,14 @@ run   record                       level             stage    setup WNS   setup 
 11    11_grade_revision.rst        lec_lane_1100     signoff  +38.0 ps    0          +8.5 ps   0         0         0    2,781 um2
 11    11_grade_revision.rst        lec_density_1100  signoff  +43.6 ps    0          +13.6 ps  0         0         0    2,588 um2
 11    11_grade_revision.rst        lec_top_1100      signoff  +27.8 ps    0          +6.7 ps   0         0         0    3,543 um2
+12    12_release_1_2.rst           lec_lane          signoff  +58.0 ps    0          +10.0 ps  0         0         0    2,853 um2
+12    12_release_1_2.rst           lec_density       signoff  +29.3 ps    0          +9.6 ps   0         0         0    2,743 um2
+12    12_release_1_2.rst           lec_top           signoff  +51.0 ps    0          +3.2 ps   0         0         0    3,728 um2
+12    12_release_1_2.rst           lec_lane_eco      signoff  +25.1 ps    0          +7.2 ps   0         0         0    2,882 um2
+12    12_release_1_2.rst           lec_top_eco       signoff  +52.6 ps    0          +3.2 ps   0         0         0    3,728 um2
+12    12_release_1_2.rst           lec_lane_1100     signoff  +38.0 ps    0          +8.5 ps   0         0         0    2,781 um2
+12    12_release_1_2.rst           lec_density_1100  signoff  +43.6 ps    0          +13.6 ps  0         0         0    2,588 um2
+12    12_release_1_2.rst           lec_top_1100      signoff  +27.8 ps    0          +6.7 ps   0         0         0    3,543 um2
 ====  ===========================  ================  =======  ==========  =========  ========  ========  ========  ===  =========
 
 Overflow is the global router's count of gcell edges over capacity after the
@@ -61,4 +69,7 @@ pins the pin placer had moved from release 1.0's; the last row is the top
 with 1.0's pins. Run 10 is the clean ``make signoff`` of release 1.1, whose
 runs of 1.0's five configurations repeat the figures of run 07. The route
 rows of run 11 are the flow's figures of its last trial (trial 7) and its
-sign-off rows the runs of the grade's revision on commit 6bb0956.
+sign-off rows the runs of the grade's revision on commit 6bb0956. Run 12 is
+the clean ``make signoff`` of release 1.2 (commit 4c68aee), whose runs of
+1.0's five configurations repeat the figures of run 07 and of the grade's
+three those of run 11.
