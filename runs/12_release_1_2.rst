@@ -49,7 +49,6 @@ checks-bad``).
    SIGNOFF PASS lec_lane_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS lec_density_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS lec_top: 31 passed; not applicable: frozen, antenna, rebuilt
-   SIGNOFF PASS lec_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS lec_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS lec_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS lec_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -181,6 +180,7 @@ with the other runs):
    SIGNOFF PASS lec_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS lec_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS lec_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS lec_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The grade top's release run passed with the project's open row in
 ``signoff/pending``, which the command does not count.
