@@ -309,6 +309,7 @@ clean:
 FORCE:
 -include ci.mk
 include eco.mk
+include metal_eco.mk
 include handoff.mk
 include hold.mk
 include leakage.mk

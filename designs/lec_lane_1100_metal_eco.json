@@ -1,0 +1,105 @@
+{
+  "top": "lec_lane",
+  "files": [
+    "build/metal_eco_src/rtl/lec_pkg.sv",
+    "build/metal_eco_src/rtl/lec_clock_gate.sv",
+    "build/metal_eco_src/rtl/lec_lane.sv",
+    "build/metal_eco_src/rtl/lec_lane_address.sv",
+    "build/metal_eco_src/rtl/lec_lane_bias.sv",
+    "build/metal_eco_src/rtl/lec_lane_buffer.sv",
+    "build/metal_eco_src/rtl/lec_lane_conflict.sv",
+    "build/metal_eco_src/rtl/lec_lane_edge.sv",
+    "build/metal_eco_src/rtl/lec_lane_input.sv",
+    "build/metal_eco_src/rtl/lec_lane_interpolate.sv",
+    "build/metal_eco_src/rtl/lec_lane_limit.sv",
+    "build/metal_eco_src/rtl/lec_lane_maps.sv",
+    "build/metal_eco_src/rtl/lec_lane_output.sv",
+    "build/metal_eco_src/rtl/lec_lane_registers.sv",
+    "build/metal_eco_src/rtl/lec_lane_split.sv",
+    "build/metal_eco_src/rtl/lec_lane_table.sv",
+    "build/metal_eco_src/rtl/lec_ram_256x64.sv",
+    "build/metal_eco_src/rtl/lec_ram_64x28.sv",
+    "build/metal_eco_src/rtl/lec_regfile_128x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lec_tb",
+    "files": [
+      "build/metal_eco_src/rtl/lec_density.sv",
+      "build/metal_eco_src/rtl/lec_density_bin.sv",
+      "build/metal_eco_src/rtl/lec_density_boxsum.sv",
+      "build/metal_eco_src/rtl/lec_density_broadcast.sv",
+      "build/metal_eco_src/rtl/lec_density_buffers.sv",
+      "build/metal_eco_src/rtl/lec_density_normalize.sv",
+      "build/metal_eco_src/rtl/lec_density_port.sv",
+      "build/metal_eco_src/rtl/lec_density_recip.sv",
+      "build/metal_eco_src/rtl/lec_density_regs.sv",
+      "build/metal_eco_src/rtl/lec_density_sequencer.sv",
+      "build/metal_eco_src/rtl/lec_reset_sync.sv",
+      "build/metal_eco_src/rtl/lec_top.sv",
+      "build/metal_eco_src/rtl/lec_top_axi_slave.sv",
+      "build/metal_eco_src/rtl/lec_top_broadcast.sv",
+      "build/metal_eco_src/rtl/lec_top_bus_master.sv",
+      "build/metal_eco_src/rtl/lec_top_dealer.sv",
+      "build/metal_eco_src/rtl/lec_top_ingress.sv",
+      "build/metal_eco_src/rtl/lec_top_irq.sv",
+      "build/metal_eco_src/rtl/lec_top_queue.sv",
+      "build/metal_eco_src/rtl/lec_top_registers.sv",
+      "build/metal_eco_src/tb/cells/ICGx1_ASAP7_75t_R.sv",
+      "build/metal_eco_src/model/lec_model_pkg.sv",
+      "build/metal_eco_src/tb/lec_tb_pkg.sv",
+      "build/metal_eco_src/tb/lec_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=registers",
+      "+test=shapes",
+      "+test=maps",
+      "+test=idle",
+      "+test=density",
+      "+test=random",
+      "+test=limit",
+      "+test=gating",
+      "+test=readback"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/metal_eco_src/model/lec_model_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lec_lane.tcl",
+    "sdc": [
+      "constraints/lec_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass2_shots_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
