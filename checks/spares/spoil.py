@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -12,6 +13,11 @@ EXPECTED = {
     },
     "missing": {
         "missing netlist": r"^FAIL  not measured: \S+ is missing",
+    },
+    "used": {
+        "moved used spare": r"^FAIL  \d+ used spare cells as placed in \S+: [1-9]\d* moved, turned, resized "
+                            r"or missing spare_{cluster}_ao32_",
+        "floating input": r"^FAIL  [1-9]\d* used spare inputs not driven by one driver spare_{cluster}_inv_",
     },
 }
 
@@ -59,6 +65,117 @@ def spoil(source, cluster, out):
     print(f"spoil: {cluster} taken out of {source}, {name}/CLK on a clock net, written to {out}")
 
 
+def net_statements(text):
+    section = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS", text, re.M | re.S)
+    return section, section[2].split(";")[:-1]
+
+
+def with_nets(text, section, kept):
+    body = "".join(s + ";" for s in kept) + "\n"
+    return text[:section.start()] + f"NETS {len(kept)} ;\n" + body.lstrip("\n") + text[section.end(2):]
+
+
+def head_of(statement):
+    return re.split(r"\s\+\s", statement, maxsplit=1)[0]
+
+
+def net_with(kept, inst, pin):
+    for index, statement in enumerate(kept):
+        if f" ( {inst} {pin} )" in head_of(statement).replace("\n", " "):
+            return index
+    sys.exit(f"spoil: no net reaches {inst}/{pin}")
+
+
+def take_pin(kept, inst, pin):
+    index = net_with(kept, inst, pin)
+    kept[index] = re.sub(r"\s*\( " + re.escape(inst) + " " + pin + r" \)", "", kept[index], count=1)
+    return index
+
+
+def give_pin(kept, index, inst, pin):
+    head, tail = re.split(r"(?=\s\+\s)", kept[index], maxsplit=1) if " + " in kept[index] else (kept[index], "")
+    kept[index] = f"{head} ( {inst} {pin} ){tail}"
+
+
+def verilog_name(name):
+    name = name.replace("\\", "")
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+def connect(netlist, inst, changes):
+    name = verilog_name(inst).strip()
+    found = re.search(r"^(\s*\w+\s+)" + re.escape(name) + r"\s*\((.*?)\)\s*;", netlist, re.M | re.S)
+    if not found:
+        sys.exit(f"spoil: {inst} is not in the netlist")
+    pins = dict(re.findall(r"\.(\w+)\s*\(\s*(\\\S+ |[^()\s]*)\s*\)", found[2]))
+    pins.update({pin: verilog_name(net) for pin, net in changes.items()})
+    body = ",\n    ".join(f".{pin}({net})" for pin, net in pins.items())
+    return netlist[:found.start()] + f"{found[1]}{name} ({body});" + netlist[found.end():]
+
+
+def put_to_use(def_file, netlist_file, cluster, out):
+    """Puts an inverter and an AND-OR spare of the cluster to use as a metal-only change would, and spoils a copy."""
+    with open(def_file) as source:
+        text = source.read()
+    with open(netlist_file) as source:
+        netlist = source.read()
+    inverter = re.search(rf"^\s*- (spare_{cluster}_inv_\d+) INVx1_", text, re.M)
+    andor = re.search(rf"^\s*- (spare_{cluster}_ao32_\d+) AO32", text, re.M)
+    if not inverter or not andor:
+        sys.exit(f"spoil: {cluster} holds no INVx1 or no AO32")
+    inverter, andor, high = inverter[1], andor[1], f"spare_{cluster}_tiehi"
+    section, kept = net_statements(text)
+
+    # A register's data becomes an AND-OR of its inverted output, its
+    # inverted output inverted again and the tie-high; B1 and B2 stay low.
+    register = None
+    for statement in kept:
+        found = re.search(r"\( ((?!spare_)\S+\$_\w*DFF\w*) QN \)", head_of(statement))
+        if found:
+            register = found[1]
+            break
+    if register is None:
+        sys.exit("spoil: no register with an inverted output found")
+    inverted = net_with(kept, register, "QN")
+    for pin in ("A1", "A2", "A3"):
+        take_pin(kept, andor, pin)
+    take_pin(kept, inverter, "A")
+    take_pin(kept, register, "D")
+    give_pin(kept, inverted, inverter, "A")
+    give_pin(kept, inverted, andor, "A3")
+    names = {what: f"use_{cluster}_{what}" for what in ("inverted", "high", "data")}
+    kept += [f"\n    - {names['inverted']} ( {inverter} Y ) ( {andor} A1 ) + USE SIGNAL ",
+             f"\n    - {names['high']} ( {high} H ) ( {andor} A2 ) + USE SIGNAL ",
+             f"\n    - {names['data']} ( {andor} Y ) ( {register} D ) + USE SIGNAL "]
+    used = with_nets(text, section, kept)
+
+    source = kept[inverted].split()[1]
+    netlist = connect(netlist, inverter, {"A": source, "Y": names["inverted"]})
+    netlist = connect(netlist, andor, {"A1": names["inverted"], "A2": names["high"], "A3": source, "Y": names["data"]})
+    netlist = connect(netlist, high, {"H": names["high"]})
+    netlist = connect(netlist, register, {"D": names["data"]})
+    netlist = re.sub(r"^(\s*wire\s)", "".join(f" wire {name};\n" for name in names.values()) + r"\1",
+                     netlist, count=1, flags=re.M)
+    os.makedirs(out, exist_ok=True)
+    with open(os.path.join(out, "final.def"), "w") as written:
+        written.write(used)
+    with open(os.path.join(out, "final.v"), "w") as written:
+        written.write(netlist)
+
+    # the AND-OR a site to the east, the inverter's input floating
+    site = re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \w+ DO \d+ BY \d+ STEP (\d+) \d+ ;", used, re.M)
+    place = re.compile(rf"^(\s*- {andor} \S+ \+ FIXED \( )(-?\d+)( -?\d+ \) \w+ ;)", re.M)
+    if not site or not place.search(used):
+        sys.exit(f"spoil: no row or no fixed place of {andor}")
+    spoiled = place.sub(lambda found: f"{found[1]}{int(found[2]) + int(site[1])}{found[3]}", used, count=1)
+    section, kept = net_statements(spoiled)
+    take_pin(kept, inverter, "A")
+    with open(os.path.join(out, "spoiled.def"), "w") as written:
+        written.write(with_nets(spoiled, section, kept))
+    print(f"spoil: {inverter} and {andor} drive {register}/D in {out}/final.def and final.v; "
+          f"{andor} moved by a site and {inverter}/A floating in {out}/spoiled.def")
+
+
 def expect(case, report, cluster):
     with open(report) as source:
         text = source.read()
@@ -72,6 +189,8 @@ def expect(case, report, cluster):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--netlist")
+    parser.add_argument("--use", action="store_true", help="put two spares of the cluster to use and spoil a copy")
     parser.add_argument("--cluster", required=True)
     parser.add_argument("--out")
     parser.add_argument("--expect", choices=sorted(EXPECTED))
@@ -79,6 +198,8 @@ def main():
     arguments = parser.parse_args()
     if arguments.expect:
         expect(arguments.expect, arguments.report, arguments.cluster)
+    elif arguments.use:
+        put_to_use(arguments.def_file, arguments.netlist, arguments.cluster, arguments.out)
     else:
         spoil(arguments.def_file, arguments.cluster, arguments.out)
 
