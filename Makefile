@@ -323,8 +323,8 @@ include $(sort $(wildcard checks/*.mk))
 # so the solve is kept only to look at other windows of the workload, such as
 # the densest 3 us (POWER_GRID_WINDOW=load), and is no sign-off check.
 OWN_CHECKS = scan four-state flat-timing idle-power targets
-# the grade's revision holds spare cells, and its top keeps a buffer on each
-# unread port that the sign-off command can't judge (signoff/pending)
+# the grade's revision holds spare cells, and each unread port of its top
+# has its input buffer and no arc behind it
 OWN_CHECKS += $(if $(filter 1100,$(GRADE)),spares unread-ports)
 .PHONY: checks checks-bad
 checks: $(addprefix check-,$(OWN_CHECKS))

@@ -591,11 +591,11 @@ The 24 ``pass1_data`` bits that carry each slot's shape code (bits 3:0, 67:64,
 no arc at them, and the top's view none at its ports. The AXI byte-offset bits
 ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` have no arc either, since the
 registers are word aligned, and the sign-off configuration lists them as
-unread inputs. Each of the 24 ``pass1_data`` ports still has an input buffer,
-which drives the density partition's pin and reaches no cell behind it: left
-without one, the port breaks the sign-off command's rule that a port meets a
-buffer before any logic, and with the partition's pin left open as well, its
-equivalence check, which holds every macro input to the synthesized netlist.
+unread inputs. Each of the 24 ``pass1_data`` ports has its input buffer and no arc behind
+it. These ports switch whatever the partition behind them reads, so the
+buffer is the port's own, as at every other port, and drives only the
+density partition's pin, which reaches no cell (``make GRADE=1100
+check-unread-ports``).
 The chip may leave all 28 inputs untimed, but must drive them to a valid
 level.
 

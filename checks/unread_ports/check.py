@@ -1,14 +1,11 @@
 """Own check of the grade top's unread input ports.
 
 The density partition lists some of its inputs as unread (its sign-off
-configuration's unread_input entries): no cell inside reads them. The top's
-ports of the same names carry nothing else, yet each keeps one input buffer,
-since the sign-off command fails such a port without one (its port-buffer
-rule counts the partition's pin as logic, and its equivalence check wants
-that pin driven by the port). This check stands in for the item that the
-command can't judge: that each such port drives one buffer and nothing else,
-that the buffer drives only the partition's pin of the same name, and that
-inside the partition that pin reaches no cell.
+configuration's unread_input entries): no cell inside reads them. Each of
+the top's ports of the same names has its own input buffer, as every port
+has, and no arc behind it. The check holds that each such port drives one
+buffer and nothing else, that the buffer drives only the partition's pin of
+the same name, and that inside the partition that pin reaches no cell.
 """
 import argparse
 import os
