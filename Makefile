@@ -304,7 +304,7 @@ early-%: $(BUILD)/%/6_place.odb
 	signoff run signoff/$*.toml --early $(BUILD)/$*/6_place.def --out $(BUILD)/signoff_early_$*
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) lec_lane_eco lec_top_eco pictures check_bad checks checks_eco) $(ECO_SRC)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) lec_lane_eco lec_top_eco pictures check_bad checks checks_eco) $(ECO_SRC) $(METAL_SRC)
 
 FORCE:
 -include ci.mk
@@ -333,17 +333,18 @@ checks-bad: $(addprefix check-,$(addsuffix -bad,$(OWN_CHECKS)))
 # every level from its sources to GDS, then the sign-off command on each, the
 # partitions first since the top's run reads theirs, then the late change on
 # the signed-off lane and its runs. The 1.1 GHz grade's levels and runs go side
-# by side with 1.0's, both reading the patched copy made first. Then the own
+# by side with 1.0's, both reading the patched copy made first, and end with
+# release 1.3's change in metal on the grade's signed-off lane. Then the own
 # checks run on the design before and after the late change and on the grade.
 # The steps run in turn, and a failed check stops nothing after it.
 .PHONY: signoff-1.0
-signoff_sources = -o $(ECO_SRC)/sig -o $(ECO_SRC)/patched
+signoff_sources = -o $(ECO_SRC)/sig -o $(ECO_SRC)/patched -o $(METAL_SRC)/sig -o $(METAL_SRC)/patched
 signoff:
-	$(MAKE) eco-src
+	$(MAKE) eco-src metal-eco-src
 	$(MAKE) -j 2 $(signoff_sources) signoff-1.0 signoff-grade-1100
 	@status=0; \
 	$(MAKE) -k $(signoff_sources) checks checks-bad checks-eco || status=1; \
-	$(MAKE) -k $(signoff_sources) GRADE=1100 checks checks-bad || status=1; \
+	$(MAKE) -k $(signoff_sources) GRADE=1100 checks checks-bad checks-metal-eco || status=1; \
 	exit $$status
 
 signoff-1.0:

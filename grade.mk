@@ -46,9 +46,12 @@ grade-1100:
 	$(grade_1100_make) gds-lec_lane gds-lec_density views-lec_lane views-lec_density
 	$(grade_1100_make) gds-lec_top
 
+# release 1.3's change in metal follows on the signed-off lane of release 1.2
 signoff-grade-1100: grade-1100
 	$(grade_1100_make) signoff-lec_lane signoff-lec_density
 	$(grade_1100_make) signoff-lec_top
+	$(grade_1100_make) metal-eco-layout
+	$(grade_1100_make) signoff-metal-eco
 
 # Release 1.0's routed levels timed at the grade's period from their sign-off
 # runs' netlists and parasitics, at the slow corner in func, with every failing

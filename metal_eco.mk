@@ -25,7 +25,7 @@ METAL_LANE = $(BUILD)/lec_lane_metal_eco
 METAL_TOP = $(BUILD)/lec_top_metal_eco
 METAL_CHANGE = flow/readback_change.tcl
 
-.PHONY: metal-eco metal-eco-views signoff-metal-eco signoff-lec_lane_metal_eco signoff-lec_top_metal_eco
+.PHONY: metal-eco metal-eco-views metal-eco-layout signoff-metal-eco signoff-lec_lane_metal_eco signoff-lec_top_metal_eco
 
 # the changed lane synthesized whole as the grade's, for the equivalence checks
 RTL_lec_lane_metal_eco = $(patsubst $(ECO_SRC)/%,$(METAL_SRC)/%,$(RTL_lec_lane))
@@ -87,6 +87,8 @@ $(METAL_TOP)/final.gds: $(METAL_TOP)/final.def flow/gds.py $(BUILD)/lec_density/
 	GDS_FILES="$(GDS_CELLS) $(BUILD)/lec_density/final.gds $(METAL_LANE)/final.gds" ALLOW_EMPTY="^fake" \
 	LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF_FILE=$(METAL_TOP)/final.def GDS_FILE=$@ \
 	$(PYTHON_EXE) flow/gds.py > $(METAL_TOP)/logs/gds.log 2>&1
+
+metal-eco-layout: metal-eco metal-eco-views $(METAL_TOP)/final.gds
 
 signoff-lec_lane_metal_eco: $(METAL_LANE)/final.gds $(METAL_LANE)/1_synth.v
 	signoff run signoff/lec_lane_1100_metal_eco.toml --out $(BUILD)/signoff/lec_lane_metal_eco

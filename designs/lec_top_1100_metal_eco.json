@@ -87,8 +87,7 @@
       "+test=density",
       "+test=random",
       "+test=limit",
-      "+test=gating",
-      "+test=readback"
+      "+test=gating"
     ]
   },
   "spec": "doc/specification.rst",

@@ -53,7 +53,7 @@ index a185a0f..1cdb82e 100644
          read_value = 32'b0;
          known = 1'b0;
 diff --git a/tb/lec_tb.sv b/tb/lec_tb.sv
-index 7979fe9..57bae3f 100644
+index 7979fe9..b3bc7e2 100644
 --- a/tb/lec_tb.sv
 +++ b/tb/lec_tb.sv
 @@ -37,11 +37,13 @@ module lec_tb;
@@ -212,9 +212,16 @@ index 7979fe9..57bae3f 100644
    // main
  
    initial begin
-@@ -2712,6 +2826,7 @@ module lec_tb;
+@@ -2710,8 +2824,13 @@ module lec_tb;
+       "idle": test_idle();
+       "density": test_density();
        "random": test_random();
-       "limit": test_limit();
+-      "limit": test_limit();
++      // LIMIT's read-back runs first, while the lanes' limits are at reset
++      "limit": begin
++        test_readback();
++        test_limit();
++      end
        "gating": test_gating();
 +      "readback": test_readback();
        default: fail($sformatf("unknown test %s", test_name));
