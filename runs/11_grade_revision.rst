@@ -146,6 +146,11 @@ figure at every corner (902 uW in the lane, 773 uW in the density partition).
 The SLVT share after recovery is 0.8% in the lane, 2.5% in the density
 partition and 0.1% at the top.
 
+The top's figures here stand with the hold figures of trial 7 and are not
+those of the signed-off top of commit 6bb0956, whose unread ports keep their
+buffers. That top leaks 20.04 and 4.35 uW at TT and 159.59 and 54.25 uW at
+SS, before and after the recovery (run 12).
+
 Spare cells
 -----------
 
@@ -167,10 +172,11 @@ nearest cluster); its grid now runs over each region of rows on its own.
 Sign-off runs
 -------------
 
-Two changes followed trial 7. The top's 24 unread ``pass1_data`` ports first
-lost their input buffers, joined straight to the density partition's pins;
-the electrical check failed (``port_buffers: 24 ports meet logic with no
-buffer or pad between``). Left open together with those pins, they failed the
+Two changes followed trial 7. Its flow (commit 07b69c0) had already taken
+out the input buffers of the top's 24 unread ``pass1_data`` ports and joined
+each port straight to the density partition's pin, which failed the
+electrical check (``port_buffers: 24 ports meet logic with no buffer or pad
+between``). Left open together with those pins, they failed the
 equivalence check (``macros: 24 of 1353 macro inputs differ from the
 synthesised netlist``), so they keep their buffers, as at 1.1. In the open
 variant the top's sign-off setup was +5.1 ps, on ``pass2_valid`` into

@@ -160,9 +160,37 @@ density      22.23        7.99         166.11       73.31
 top (own)    28.23        4.35         206.47       54.25
 ===========  ===========  ===========  ===========  ===========
 
-Run 11's table gave 4.54 and 55.98 uW for the top's own cells; this build of
-the signed-off sources gives 4.35 and 54.25 uW, and the cause of the
-difference was not traced.
+Run 11's leakage table stands with the hold figures of trial 7. Its lane and
+density figures equal this build's to the digit, but not its top figures. This
+build's top is that of commit 6bb0956, since the flow did not change up to
+commit 4c68aee, and its sign-off figures and the 39 buffers of its hold step
+equal run 11's on commit 6bb0956. Trial 7's top came from the flow of commit
+07b69c0, which took out the buffers of the 24 unread ``pass1_data`` ports and
+kept no setup margin in the hold step. Both were measured by ``make GRADE=1100
+leakage``, on the routed top before the recovery and on the finished top after
+it.
+
+==============================  ================  ===============
+top's own cells                 trial 7 (run 11)  this build
+==============================  ================  ===============
+hold endpoints below 10 / 0 ps  72 / 61           109 / 61
+hold buffers                    35, 3.0 um2       44, 3.69 um2
+TT before recovery              21.37 uW          20.04 uW
+SS before recovery              166.02 uW         159.59 uW
+TT after recovery               4.54 uW           4.35 uW
+SS after recovery               55.98 uW          54.25 uW
+SLVT after recovery             0.1%              0.0% (11 cells)
+==============================  ================  ===============
+
+The change of the hold step is not the cause. That step adds buffers only and
+keeps the size and place of every routed cell. The 44 hold buffers here, all
+RVT, leak 0.0026 uW at TT and 0.035 uW at SS by the kit's libraries, against
+differences of 0.19 and 1.73 uW, and the top with more of them leaks less.
+The 24 port buffers that trial 7 lacked leak 0.0033 uW at TT. The two tops
+differ before the hold step, in their hold endpoints, and before the recovery
+by 1.33 uW at TT, so the difference lies in the flavours of their other
+cells. An SLVT cell here leaks 0.012 uW at TT and an RVT cell 0.0001 uW.
+Trial 7's layout is not kept, and the cells that differ were not traced.
 
 Release runs and hand-off
 -------------------------
