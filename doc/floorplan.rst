@@ -548,3 +548,78 @@ Layout cells
    about 4,000 freed cells took the place of larger ones in each level
    (mostly INVxp67, OAI22xp5, XOR2xp5, NAND2xp5 and NOR2xp67), cell area fell
    2.4% and 2.6%, and routing stayed clean.
+
+Release 1.3: the LIMIT register in metal
+----------------------------------------
+
+Release 1.3 adds the lane's read-only LIMIT register (*Ratonel-LEC interface
+reference*, lane registers) as a change in the routing layers alone on the
+grade's routed lane of release 1.2. No cell is added, removed, moved or
+resized, the fill stays, and the lane's outline, pins and clock tree are
+those of release 1.2. The stage ``flow/metal_eco.tcl`` reads the gates of the
+change from ``flow/readback_change.tcl``, finds the nets that they join by
+query on the routed database, picks a free spare of each gate's kind, rewires
+its pins off the cluster's tie net, and routes again only the nets whose pins
+changed (``make GRADE=1100 metal-eco``).
+
+Nets that change
+   The new logic reads the inverted outputs of the ten address flops of the
+   register port, of its valid and write flops and of the 15 limit flops; the
+   true value (the inverter on QN) and the hold select of the read-data
+   registers; and the input of the error register's data gate that has the
+   most setup slack. It drives one pin of that gate and both pins of the hold
+   term of each of the 15 read-data registers' data gates (bits 6:0 and
+   15:8). Of the lane's nets, 100 are routed again: the 44 new nets, the tie
+   nets of the nine clusters used, the 27 flop outputs that gain a load
+   (address, valid, write and limit flops), and 20 nets whose pins move or
+   are added at the data gates (15 true values, two inverted outputs, the
+   hold select, its complement and the error gate's input).
+
+Read data on the hold side
+   A read-data register loads (``value and load``) or holds (``hold and Q``)
+   in one AND-OR gate, and its load side carries the register bus's longest
+   paths (+104.6 ps at release 1.2). The read enters on the hold side
+   instead: both pins of the hold term take ``(read and bound) or (hold and
+   Q)``, since hold is low in every cycle that loads the register. Q also
+   drives the register's output port, which had 65 to 87 ps of slack, so the
+   gate must stand on Q's way to the port, which runs west to the lane's
+   edge: clusters c09, c10 and c11 of the north row give nine AND-OR spares,
+   c11's two OAI22 take two bits on the flop's inverted output, and four bits
+   go to c00 and c01 of the south row.
+
+Address decode
+   Each address bit is taken once, by a gate in the cluster next to its
+   flop, and only small gates (NAND2, NOR2, AOI21) there, so that the AND-OR
+   spares of the north row stay for the read data. The groups meet in
+   clusters c12 and c02, where one BUFx4 drives the read to the 15 gates.
+
+The spares that the change uses, by cluster (gate names as in
+``flow/readback_change.tcl``; the distance is from the spare to the farthest
+pin or gate that it joins, as written in ``reports/metal_eco_plan.txt``):
+
+=======  =====================================  ==================================
+cluster  spares used                            gates
+=======  =====================================  ==================================
+c09      NAND2, NOR2, 3 AO32                    address bits 2 and 8, read data
+                                                of bits 2, 6 and 11
+c10      NAND2, NOR2, 3 AO32                    address bits 0, 1, 3 and 9, read
+                                                data of bits 0, 1 and 14
+c11      NAND2, AOI21, NOR2, 2 INV, 3 AO32,     address bits 4 to 7, valid,
+         2 OAI22                                read data of bits 3, 4, 5, 8 and
+                                                13, bound of bit 14
+c12      3 AO32, 4 INV                          valid access, word hit, error,
+                                                bounds of bits 0 to 2
+c02      2 AO32, BUFx4, 2 INV                   read access and its buffer,
+                                                bound of bit 15
+c13      4 INV                                  bounds of bits 3, 4, 6 and 8
+c03      4 INV                                  bounds of bits 9 to 12
+c01      3 AO32                                 read data of bits 9, 12 and 15
+c00      AO32                                   read data of bit 10
+=======  =====================================  ==================================
+
+The change uses 44 of the lane's 324 spares: 18 AO32, 16 inverters, three
+NAND2, three NOR2, two OAI22, one AOI21 and one BUFx4. It needs no flop. The
+spare check counts the spares used and left by kind at every level
+(``make GRADE=1100 check-spares``), and the masks check compares the merged
+GDS of the top before and after layer by layer (``make GRADE=1100
+check-masks``). Run record 13 gives the attempts that led to this plan.

@@ -227,6 +227,9 @@ offset  name        type  reset       fields
 0x01C   DROPS       RO    0           shots dropped after the edge move
 0x020   CLIPS       RO    0           pieces clipped and kept
 0x024   CLIP_DROPS  RO    0           pieces dropped after the clip
+0x028   LIMIT       RO    0x0000807F  6:0 upper bound in effect, 15:8
+                                      magnitude of the lower bound in
+                                      effect (release 1.3)
 0x400   TABLE[i]    RW    none        27:0 CD-linearity entry i at
                                       0x400 + 4i
 ======  ==========  ====  ==========  =====================================
@@ -238,6 +241,13 @@ tables stay equal. The table is not cleared by a reset.
 In the lane after the late change, a write to TABLE[63] also loads bits 7:0
 into the lane's edge-bias limit L, which a core reset sets to 255 (no limit).
 A read of TABLE[63] returns the table entry, not L.
+
+Release 1.3 of the grade adds LIMIT, which shows the bounds that the bias
+stage uses: min(L, 127) in bits 6:0 and min(L, 128) in bits 15:8, the other
+bits 0. L of 128 and above reads 0x0000807F, the value after a core reset, so
+LIMIT tells software that the limit is off, not which L was written. A write
+to LIMIT is ignored and completes with OKAY. Offsets from 0x02C up to 0x3FC
+are not decoded and complete with SLVERR.
 
 Where requests meet
 -------------------
@@ -261,6 +271,12 @@ SR_GAIN)                                       flight; write these only
 write of TABLE[63] while shots flow (after     either limit may apply to
 the late change)                               shots in flight; write it only
                                                between stripes
+read of LIMIT after a write of TABLE[63]       the read returns the new
+(release 1.3)                                  bounds, since the write
+                                               completes after the limit
+                                               register has taken them
+read of LIMIT in the first cycle after a core  returns 0x0000807F; TABLE[63]
+reset ends (release 1.3)                       keeps its entry
 broadcast into a half against a flip of it     cannot occur: a tile is sent
                                                only into a free half, and the
                                                stripe-start marker that flips
@@ -290,4 +306,7 @@ After power-up, software writes the 64 table entries, GRID into the density
 partition and every lane, the four weights, every lane's SR_GAIN and SUBFIELD.
 Streams can then start. These registers are rewritten only between stripes.
 After the late change, TABLE[63] holds the edge-bias limit, and software
-writes it again after every core reset.
+writes it again after every core reset. From release 1.3 of the grade,
+software can read LIMIT in each lane's window to see the bounds in effect: a
+read of 0x0000807F while TABLE[63] holds an L below 128 shows that a core
+reset has cleared the limit and that TABLE[63] must be written again.

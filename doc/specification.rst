@@ -443,6 +443,17 @@ that synthesis gives for the changed RTL, stitches the 15 limit flops into a
 scan chain behind the first bias flop, and keeps the lane's outline, pins, macros and every
 other cell.
 
+Release 1.3 of the grade adds the read-only register LIMIT at lane offset
+0x028, which returns the two bounds in effect (upper bound in bits 6:0, the
+lower bound's magnitude in bits 15:8). It is a second patch, applied after
+the limit patch to a copy of its own, and a change in the routing layers
+alone on the grade's routed lane of release 1.2. Spare cells decode the word,
+and the read data enters each of the 15 read-data registers on the hold side
+of its data gate, since the load side carries the register bus's longest
+paths. The floorplan and timing budgets give the change's cells and paths
+(*Floorplan and power grid*, *Timing budgets*, each in its section on the
+change).
+
 Clock gating
 ~~~~~~~~~~~~
 

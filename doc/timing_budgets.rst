@@ -299,3 +299,57 @@ ports) and the top 72 (61, all ports). No memory endpoint was below 0 and the
 scan links fell from 173 to 11 in the lane and from 258 to 17 in the density
 partition. Hold repair then took 581, 1,022 and 35 hold buffers, against
 2,175, 2,403 and 870.
+
+Release 1.3: the LIMIT register in metal
+----------------------------------------
+
+The change adds three kinds of path to the lane, all inside the core clock
+and all between registers of the lane or into its register port's outputs.
+None crosses the lane's edge, so the partition's port budgets stay as they
+are.
+
+Decode into read data
+   From the address, valid and write flops through the small gates next to
+   them, the word hit in cluster c12 or c02 and the BUFx4 to the read-data
+   gates: six to seven cells ahead of the hold term of each read-data
+   register. The hold term's pins had at least 288 ps at release 1.2, so a
+   decode of several levels with long wires fits there, and the paths through
+   the load side lose only the wire and pin load that the change adds to the
+   address flops' outputs.
+
+Limit into read data
+   From a limit flop through its inverter (an inverted output, for the two
+   OAI22 bits) to the read-data gate: the limit changes only with a write of
+   TABLE[63], but is timed as every path, with over 300 ps at release 1.2.
+
+Read data to the port
+   The true value Q of a read-data register feeds its port's buffer at the
+   lane's west edge. The read-data gate's pin on Q adds load to that path,
+   which is why those gates stand on Q's way west or next to the flop.
+
+At FF every new path has at least four cells, so none needed hold planning;
+the hold term's new gate adds delay to each register's own hold path.
+
+The table gives the sign-off command's slack at release 1.2 and after the
+change, setup at SS and hold at FF in ``func``, for the changed registers and
+their ports (the run of ``lec_lane_1100_metal_eco`` in run record 13). The
+worst of each register is over every path into it.
+
+=========================  ===========  ===========  ===========  ===========
+endpoint                   setup 1.2    setup 1.3    hold 1.2     hold 1.3
+=========================  ===========  ===========  ===========  ===========
+read data, worst register  104.6 (5)    59.9 (10)    40.9 (15)    40.8 (15)
+read data, best register   217.6 (3)    186.8 (3)    78.1 (1)     79.1 (1)
+error register             56.1         55.0         51.8         52.4
+read-data ports, worst     65.2 (13)    28.3 (12)    98.6 (10)    103.5 (10)
+error port                 75.1         64.3         104.7        108.7
+lane, worst of all paths   38.0         28.3         8.5          8.9
+=========================  ===========  ===========  ===========  ===========
+
+Figures are in ps, with the bit in parentheses. The lane's worst setup moves
+from a path inside the lane (+38.0 ps) to the port of read-data bit 12
+(+28.3 ps), whose gate stands in cluster c01, 24 um south of Q's way to the
+port, and paths that the change does not touch lost up to 11 ps where the
+router moved their wires beside the new ones (run record 13). Release 1.3
+therefore misses the aim of staying within 2 ps of release 1.2's setup, and
+the README lists the miss.
