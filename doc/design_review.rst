@@ -212,4 +212,35 @@ DR-37   low         The layout's cell list bars xp33 cells for    The rule is th
                     OAI222xp33.                                   reach it at 10.5 fF or more. FILLERxp5 is a
                                                                   filler, freed so that the finishing step may
                                                                   use it.
+DR-38   high (as    A LIMIT access while the core is in reset     The hit includes the port's valid flop,       run limit (the read-back's
+        raised, no  was taken to complete with OKAY, since the    which a core reset clears, and the change     accesses in reset, RTL and
+        change)     word hit clears the error term.               can only clear the error bit, never set it;   gate level); sign-off equiv
+                                                                  in reset the top answers every core-domain
+                                                                  access with SLVERR itself.
+DR-39   high (as    Only the hold select was taken to move to     Each hold splice moves both pins of the hold  sign-off equiv and gatesim
+        raised, no  the new gate, so a read of LIMIT would        term, the hold select and the register's      of lec_lane_1100_metal_eco
+        change)     return the old value ANDed with the bound.    value; the gate list now says so.             (run 13)
+DR-40   medium      The read relies on the old logic loading 0    The resynthesised RTL is the reference: the   sign-off equiv (run 13); run
+                    in all 32 bits with hold low on a read of     sign-off equivalence check proves every       limit
+                    the undecoded word 0x00A, which the plan      register's next state of the changed netlist
+                    argued from hold alone.                       equal to it.
+DR-41   high        The plan gave no slack per new path, left     Timing budgets, section on the change, lists  sign-off slack of
+                    out the path into the error register (56.1    the paths with the sign-off slacks before     lec_lane_1100_metal_eco (run
+                    ps at 1.2), and did not quantify the load     and after, error register and ports           13)
+                    that the read-data gates add to the output    included.
+                    ports (65.2 ps).
+DR-42   medium      Gates without a cluster list could take any   The stage chooses deterministically on the    reports/metal_eco_plan.txt
+                    free spare, so the planned distances might    1.2 database by the wire that a spare adds,   (run 13); masks and spares
+                    not hold.                                     and writes the choice to its plan report;     checks
+                                                                  the floorplan's table is that report's.
+DR-43   low         The OAI22 gates used a signal kind, the hold  Defined in the gate list: the input of the    sign-off equiv (run 13)
+                    select's complement, that the gate list did   inverter that drives the hold select; the
+                    not define.                                   stage fails if that driver is no inverter.
+DR-44   low         The claim that every new path has at least    Corrected in Timing budgets; hold at FF on    sign-off slack at FF (run
+                    four cells was false: limit and read-data     the read-data registers is at least 40.8 ps   13)
+                    flops reach the data gates through two or     after the change.
+                    three cells.
+DR-45   low         The read buffer was said to drive 15 gates;   Corrected; the sign-off electrical check      sign-off electrical (run 13)
+                    it drives 14 pins, and its slew was not       holds its transition and load.
+                    shown.
 ======  ==========  ============================================  ============================================  ============================

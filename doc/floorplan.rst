@@ -591,7 +591,8 @@ Address decode
    Each address bit is taken once, by a gate in the cluster next to its
    flop, and only small gates (NAND2, NOR2, AOI21) there, so that the AND-OR
    spares of the north row stay for the read data. The groups meet in
-   clusters c12 and c02, where one BUFx4 drives the read to the 15 gates.
+   clusters c12 and c02, where one BUFx4 drives the read to the 13 AND-OR
+   gates and to the inverter that serves the two OAI22 gates.
 
 The spares that the change uses, by cluster (gate names as in
 ``flow/readback_change.tcl``; the distance is from the spare to the farthest

@@ -327,8 +327,13 @@ Read data to the port
    lane's west edge. The read-data gate's pin on Q adds load to that path,
    which is why those gates stand on Q's way west or next to the flop.
 
-At FF every new path has at least four cells, so none needed hold planning;
-the hold term's new gate adds delay to each register's own hold path.
+At FF the shortest new paths have two cells (a limit flop or a read-data
+flop's inverted output through an OAI22 into the data gate) and three (a
+limit flop through its inverter and an AO32). The limit flops change only
+with a write of TABLE[63], and the hold term's new gate adds delay to each
+read-data register's own hold path, which had at least 40.9 ps at FF. One
+BUFx4 drives the read to 14 pins over the north and south rows; its slew is
+held by the sign-off command's electrical check.
 
 The table gives the sign-off command's slack at release 1.2 and after the
 change, setup at SS and hold at FF in ``func``, for the changed registers and

@@ -9,6 +9,8 @@
 #                     that feeds the register's own data gate
 #   {hold REGISTER}   the hold select of the register's data gate: the other
 #                     pin of the product term that holds the register's value
+#   {hold_n REGISTER} the hold select's complement, the input of the inverter
+#                     that drives the hold select
 #   {input REGISTER}  the input of the register's data gate with the most
 #                     setup slack
 #   low               the tie-low net of the spare's own cluster
@@ -42,7 +44,9 @@ set change_gates {
 }
 
 # The error response of the word is cleared at the error's data gate, an
-# AND, on its input with the most slack.
+# AND, on its input with the most slack. A splice moves pins to a new net:
+# the input kind moves that one pin, the hold kind both pins of the hold
+# term (the hold select and the register's value).
 set change_splices {
   u_registers.rb_error input error_next
 }
