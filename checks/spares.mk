@@ -77,3 +77,15 @@ spare-tables:
 	  echo "$(SPARES_TABLES)/$$level.rst $(SPARES_TABLES)/$$level.png"; \
 	done
 endif
+
+ifeq ($(GRADE),1100)
+# the changed lane's spares, the used ones marked
+SPARES_METAL_ECO_TABLES ?= $(BUILD)/spares
+.PHONY: spare-tables-metal-eco
+spare-tables-metal-eco:
+	@mkdir -p $(SPARES_METAL_ECO_TABLES)
+	@$(PYTHON_EXE) -B flow/spare_table.py $(BUILD)/lec_lane_metal_eco/final.def --level lec_lane_metal_eco \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --used --width 1200 --table $(SPARES_METAL_ECO_TABLES)/lec_lane_metal_eco.rst \
+	  --picture $(SPARES_METAL_ECO_TABLES)/lec_lane_metal_eco.png
+	@echo "$(SPARES_METAL_ECO_TABLES)/lec_lane_metal_eco.rst $(SPARES_METAL_ECO_TABLES)/lec_lane_metal_eco.png"
+endif
