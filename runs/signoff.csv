@@ -51,6 +51,23 @@ lec_lane_1100,setup_slack_ns,0.038029
 lec_lane_1100,synth_cells,16574
 lec_lane_1100,timed_endpoints,15862
 lec_lane_1100,wire_length_um,105209
+lec_lane_1100_metal_eco,bench_pass2_shots_per_kcycle,3876
+lec_lane_1100_metal_eco,cell_area_um2,2781.06
+lec_lane_1100_metal_eco,core_area_um2,10013
+lec_lane_1100_metal_eco,die_area_um2,10573.4
+lec_lane_1100_metal_eco,excepted_endpoints,0
+lec_lane_1100_metal_eco,exceptions,2
+lec_lane_1100_metal_eco,hold_slack_ns,0.008933
+lec_lane_1100_metal_eco,metal_eco_cells_added,0
+lec_lane_1100_metal_eco,metal_eco_cells_moved,0
+lec_lane_1100_metal_eco,metal_eco_cells_removed,0
+lec_lane_1100_metal_eco,metal_eco_cells_resized,0
+lec_lane_1100_metal_eco,period_ns,0.909
+lec_lane_1100_metal_eco,power_mw,41.5898
+lec_lane_1100_metal_eco,setup_slack_ns,0.028294
+lec_lane_1100_metal_eco,synth_cells,16692
+lec_lane_1100_metal_eco,timed_endpoints,15862
+lec_lane_1100_metal_eco,wire_length_um,107648
 lec_lane_eco,bench_pass2_shots_per_kcycle,3876
 lec_lane_eco,cell_area_um2,2882.09
 lec_lane_eco,core_area_um2,10013
