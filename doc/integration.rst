@@ -630,3 +630,43 @@ hatched blocks, the clusters red, each circle 20 um).
 
 .. image:: ../runs/pictures/grade_1_2_lec_top_spares.png
    :width: 600
+
+Release 1.3 of the grade: LIMIT in metal
+----------------------------------------
+
+Release 1.3 adds the lane's read-only register LIMIT at offset 0x028, which
+returns the edge-bias bounds in effect (*Ratonel-LEC interface reference*,
+lane registers). It is a change of release 1.2's lane in the routing layers
+alone; the top's layout is release 1.2's, and only its GDS is merged again
+with the changed lane. The change's views stand in
+``build/handoff/grade_1100/metal`` beside release 1.2's in ``signed``, each
+with its manifest (``make GRADE=1100 handoff``).
+
+What changes for the chip:
+
+- the register: a read of LIMIT returns the bounds in effect, 0x0000807F
+  after a core reset, and a write to it completes with OKAY and changes
+  nothing. Offsets 0x02C to 0x3FC still complete with SLVERR;
+- the masks: M1 to M6 and V1 to V5 of the lane, and so of the top's merged
+  GDS. No other layer differs (``make GRADE=1100 check-masks``, run 13);
+- the timing of the lane's register bus: the outputs ``rb_rdata[15:0]`` of
+  each lane leave with 28.3 to 72.4 ps of setup slack at SS against 65.2 to
+  87.4 ps before, and the lane's worst setup is +28.3 ps (38.0 ps before),
+  on ``rb_rdata[12]``. Hold at FF is +8.9 ps (8.5 ps). The port budgets are
+  unchanged;
+- the spares: the change uses 44 of the lane's 324 spares in nine clusters
+  (18 AO32, 16 inverters, three NAND2, three NOR2, two OAI22, one AOI21 and
+  one BUFx4) and leaves 280. Cluster c11, next to the register port, has 8
+  left and no AND-OR spare; the flops and XOR2 spares are all left. The
+  density partition's and the top's spares are all left.
+
+.. image:: ../runs/pictures/lec_lane_metal_eco_spares.png
+   :width: 600
+
+The picture shows the lane's clusters, each spare a square, those that the
+change uses in red (``make GRADE=1100 spare-tables-metal-eco``).
+
+What stays as at release 1.2: the abstracts of the lane and the top
+(outline, pins and supply pins), the port budgets, the cells and their
+places, the fill, the clock trees and scan chains, and the rest of the
+function.
