@@ -110,6 +110,20 @@ lec_top_1100,setup_slack_ns,0.027807
 lec_top_1100,synth_cells,18002
 lec_top_1100,timed_endpoints,18860
 lec_top_1100,wire_length_um,197549
+lec_top_1100_metal_eco,bench_pass2_shots_per_kcycle,3876
+lec_top_1100_metal_eco,cell_area_um2,3542.95
+lec_top_1100_metal_eco,core_area_um2,68172.6
+lec_top_1100_metal_eco,die_area_um2,69315.7
+lec_top_1100_metal_eco,excepted_endpoints,16
+lec_top_1100_metal_eco,exceptions,6
+lec_top_1100_metal_eco,hold_slack_ns,0.006679
+lec_top_1100_metal_eco,max_delays_ns,2.727
+lec_top_1100_metal_eco,period_ns,0.909
+lec_top_1100_metal_eco,power_mw,214.416
+lec_top_1100_metal_eco,setup_slack_ns,0.027807
+lec_top_1100_metal_eco,synth_cells,18002
+lec_top_1100_metal_eco,timed_endpoints,18860
+lec_top_1100_metal_eco,wire_length_um,197549
 lec_top_eco,bench_pass2_shots_per_kcycle,3876
 lec_top_eco,cell_area_um2,3727.67
 lec_top_eco,core_area_um2,68172.6
