@@ -17,9 +17,12 @@ FLAT_NETLISTS = $(foreach level,$(LEVELS),$(call flat_netlist,$(level)))
 flat_parasitics = top $(call flat_spef,lec_top,$(1)) u_density $(call flat_spef,lec_density,$(1)) \
   $(foreach lane,$(LANES),$(lane) $(if $(and $(2),$(filter u_lane0,$(lane))),$(2),$(call flat_spef,lec_lane,$(1))))
 
+# the timer's own options, which the sign-off command's timer shares
+FLAT_TIMING_HOOK = tools/timing_hook.tcl
+
 # one corner a session: $(call flat_timing,mode,corner,report,parasitics of u_lane0)
 flat_timing = mkdir -p $(dir $(3)) && rm -f $(3) && \
-  MODE=$(1) CORNER=$(2) REPORT=$(3) SDC_FILE=constraints/lec_top_$(1).sdc REFERENCE=$(FLAT_DIR)/reference_$(2).tsv \
+  TIMING_HOOK=$(FLAT_TIMING_HOOK) MODE=$(1) CORNER=$(2) REPORT=$(3) SDC_FILE=constraints/lec_top_$(1).sdc REFERENCE=$(FLAT_DIR)/reference_$(2).tsv \
   LIB_FILES="$(call cell_libs,$(2)) $(MACRO_LIBS)" NETLIST_FILES="$(FLAT_NETLISTS)" \
   PARASITICS="$(call flat_parasitics,$(2),$(4))" UNCONSTRAINED=checks/flat_timing/unconstrained.tsv \
   $(call layout,checks/flat_timing.tcl,$(basename $(3)).log)
@@ -42,7 +45,7 @@ $(FLAT_DIR)/reference_%.tsv: FORCE
 	  LIB_FILES="$(call cell_libs,$*) $(MACRO_LIBS) $(call flat_views,$*)" \
 	  NETLIST_FILE=$(call flat_netlist,lec_top) SPEF_FILE=$(call flat_spef,lec_top,$*) \
 	  SIGNOFF_FACTS=$(call flat_facts,$$mode,$*) \
-	  $(call layout,checks/flat_timing/reference.tcl,$(FLAT_DIR)/reference_$*_$$mode.log) \
+	  TIMING_HOOK=$(FLAT_TIMING_HOOK) $(call layout,checks/flat_timing/reference.tcl,$(FLAT_DIR)/reference_$*_$$mode.log) \
 	  && grep '^reference arrival' $(FLAT_DIR)/reference_$*_$$mode.log \
 	  || { grep -s '^FAIL' $(FLAT_DIR)/reference_$*_$$mode.log || tail -n 3 $(FLAT_DIR)/reference_$*_$$mode.log; \
 	       rm -f $@; exit 1; }; \

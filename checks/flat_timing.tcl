@@ -68,6 +68,9 @@ if {[llength $missing]} {
 foreach library $libraries { read_liberty $library }
 foreach netlist $netlists { read_verilog $netlist }
 link_design lec_top
+if {[info exists ::env(TIMING_HOOK)] && $::env(TIMING_HOOK) ne ""} {
+  source $::env(TIMING_HOOK)
+}
 
 # link check
 set resolved [dict create]

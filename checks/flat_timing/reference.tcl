@@ -21,6 +21,9 @@ foreach library $libraries { read_liberty $library }
 read_verilog $netlist
 link_design lec_top
 read_spef $parasitics
+if {[info exists ::env(TIMING_HOOK)] && $::env(TIMING_HOOK) ne ""} {
+  source $::env(TIMING_HOOK)
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
