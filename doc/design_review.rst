@@ -243,4 +243,9 @@ DR-44   low         The claim that every new path has at least    Corrected in T
 DR-45   low         The read buffer was said to drive 15 gates;   Corrected; the sign-off electrical check      sign-off electrical (run 13)
                     it drives 14 pins, and its slew was not       holds its transition and load.
                     shown.
+DR-46   medium      The grade's flat setup read +17.2 ps on a     The flat check's timer took some gates'       flat timing check (run 13)
+                    lane path that the lane's own run gives       inputs as switching together; it now takes
+                    +38.0 ps, and differed from lane to lane on   them one by one, as the sign-off command's
+                    one netlist and one set of parasitics.        timer does (timing hook in tools/). The
+                                                                  clock was not the cause.
 ======  ==========  ============================================  ============================================  ============================

@@ -158,6 +158,46 @@ with the changed top's layer by layer:
    PASS  0 of 276 library cells differ
    PASS  metal-only change, masks that change: M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
 
+Flat setup of the grade
+-----------------------
+
+Run 12 left open why the grade's flat setup at SS read +17.2 ps, on a path
+inside ``u_lane0`` (``u_output.sent`` into ``u_buffer.entries[9]``), where
+the lane's own sign-off run reads +38.0 ps and the same path in ``u_lane3``
+read +27.6 ps. The clock was traced first, on release 1.2's databases:
+
+=========  ================  ==========  ===========  ======  ========  ==========
+lane       clk pin, early /  launch      capture      CRPR    adders    slack of
+           late, slew (ps)   (late, ps)  (early, ps)  (ps)    timed     the path
+                                                              together  (ps)
+=========  ================  ==========  ===========  ======  ========  ==========
+u_lane0    190.0 / 217.0,    430.12      385.96       30.02   3         17.16
+           22.1
+u_lane1    204.3 / 233.0,    445.46      399.68       31.65   0         47.21
+           19.7
+u_lane2    199.8 / 227.8,    440.88      395.74       30.99   0         47.19
+           22.1
+u_lane3    197.3 / 224.6,    439.62      394.90       30.56   2         27.55
+           30.3
+=========  ================  ==========  ===========  ======  ========  ==========
+
+In every lane the launch and capture branches part at the lane's first
+clock buffer and differ by 14.1 ps behind it, as in the lane's own run, and
+pessimism removal gives back exactly the derate of the top's part of the
+tree. Moving one lane's clock by 15 to 18 ps left its slack as it was. The
+difference lies in the data path: the flat check's timer treats the inputs
+of a gate as switching together, which the sign-off command's timer does
+not, and that added 7.5 to 9.6 ps to each of three full adders on this path
+in ``u_lane0``, two in ``u_lane3`` and none in the other two lanes. Why the
+timer picks different adders in lanes with one netlist and one set of
+parasitics was not established. The check now times a gate's inputs one by
+one (the timing hook in ``tools/``, commits of this run). On release 1.2's
+databases it then reads +32.8 ps of setup at SS (the worst path now runs
+from the top's bus master into a lane's port register, and each lane's
+worst inner path reads +37.96 ps against +38.03 ps in the lane's sign-off),
++7.3 ps of hold at FF, and the same slacks as before in ``shift``. Release
+1.1's +27.4 ps was not timed again. Review row DR-46 records the finding.
+
 Not run
 -------
 
