@@ -2,9 +2,11 @@ SCAN_DIR = $(BUILD)/checks/scan
 SCAN_BAD_DIR = $(BUILD)/checks/scan_bad
 SCAN_MODELS = $(sort $(wildcard rtl/macros/*.sv))
 
-# the lane's layout folder, its netlist and chain report
+# the lane's layout folder, its netlist and chain report; a change that
+# leaves the chains as they were may take the report of the lane it started from
 SCAN_LANE ?= $(BUILD)/lec_lane
-scan_layout = $(if $(filter lec_lane,$(1)),$(SCAN_LANE),$(BUILD)/$(1))
+SCAN_LANE_CHAINS ?= $(SCAN_LANE)/reports/scan_chains.txt
+scan_chains = $(if $(filter lec_lane,$(1)),$(SCAN_LANE_CHAINS),$(BUILD)/$(1)/reports/scan_chains.txt)
 
 # top scan ports: 9:0 the top's chains, 17:10 the density partition's,
 # 8k+25:8k+18 lane k's
@@ -12,10 +14,10 @@ scan_netlists_lec_lane = $(SCAN_LANE)/final.v
 scan_netlists_lec_density = $(BUILD)/lec_density/final.v
 scan_netlists_lec_top = $(BUILD)/lec_top/final.v $(BUILD)/lec_density/final.v $(SCAN_LANE)/final.v
 scan_partitions_lec_top = u_density=$(BUILD)/lec_density/reports/scan_chains.txt:10 \
-  u_lane0=$(SCAN_LANE)/reports/scan_chains.txt:18 \
-  u_lane1=$(SCAN_LANE)/reports/scan_chains.txt:26 \
-  u_lane2=$(SCAN_LANE)/reports/scan_chains.txt:34 \
-  u_lane3=$(SCAN_LANE)/reports/scan_chains.txt:42
+  u_lane0=$(SCAN_LANE_CHAINS):18 \
+  u_lane1=$(SCAN_LANE_CHAINS):26 \
+  u_lane2=$(SCAN_LANE_CHAINS):34 \
+  u_lane3=$(SCAN_LANE_CHAINS):42
 scan_clocks_lec_lane = clk
 scan_clocks_lec_density = clk
 scan_clocks_lec_top = clk axi_clk
@@ -27,7 +29,7 @@ scan_resets_lec_top = rst_n axi_rst_n
 define scan_check
 rm -rf $(3) && mkdir -p $(3) && { \
   $(PYTHON_EXE) -B checks/scan/harness.py --level $(1) --netlist $(2) \
-    --chains $(call scan_layout,$(1))/reports/scan_chains.txt --partition $(scan_partitions_$(1)) \
+    --chains $(call scan_chains,$(1)) --partition $(scan_partitions_$(1)) \
     --cells $(CELL_MODEL_DIR)/cells.f --models $(SCAN_MODELS) \
     --clocks $(scan_clocks_$(1)) --resets $(scan_resets_$(1)) --out $(3) > $(3)/harness.log 2>&1; \
   echo $$? > $(3)/harness.status; \

@@ -1,0 +1,82 @@
+ifeq ($(GRADE),1100)
+# own checks at the metal-only change
+CHECKS_METAL_ECO = $(BUILD)/checks_metal_eco
+METAL_LANE_RUN = $(BUILD)/signoff/lec_lane_metal_eco
+METAL_TOP_RUN = $(BUILD)/signoff/lec_top_metal_eco
+
+# The grade's sources are already the once-patched copy, so ECO_RTL_lec_top
+# gives the grade's own files here: the change's are those of METAL_SRC.
+METAL_RTL_lec_top = $(patsubst $(ECO_SRC)/%,$(METAL_SRC)/%,$(RTL_lec_top))
+metal_sources = $(METAL_RTL_lec_top) $(RTL_lec_lane_metal_eco)
+metal_outside = $(strip $(filter-out $(METAL_SRC)/%,$(metal_sources)))
+metal_sources_check = [ -f $(METAL_SRC)/patched ] && [ -z "$(metal_outside)" ] \
+  || { echo "$@: FAIL, no patched copy $(METAL_SRC) or sources outside it: $(metal_outside)"; exit 1; }
+
+# layouts read as they stand
+METAL_CHECK_SETTINGS = CELL_MODEL_DIR=$(CHECKS_METAL_ECO)/cells \
+  $(addprefix -o ,$(METAL_LANE)/final.odb $(METAL_LANE)/final.gds $(METAL_VIEWS) $(METAL_TOP)/final.def \
+    $(METAL_TOP)/final.gds $(METAL_SRC)/patched)
+
+OWN_CHECKS_METAL_ECO = scan four-state flat-timing idle-power targets spares masks
+
+.PHONY: checks-metal-eco $(addprefix check-,$(addsuffix -metal-eco,$(OWN_CHECKS_METAL_ECO)))
+
+# every variant in turn, each to its end
+checks-metal-eco:
+	@status=0; \
+	for check in $(OWN_CHECKS_METAL_ECO); do \
+	  $(MAKE) --no-print-directory check-$$check-metal-eco || { status=1; echo "checks-metal-eco: check-$$check-metal-eco failed"; }; \
+	done; \
+	exit $$status
+
+# The change keeps every flop and the chains, and writes no chain report of
+# its own: its netlist must shift as the routed lane's report orders it.
+check-scan-metal-eco:
+	@$(MAKE) --no-print-directory check-scan $(METAL_CHECK_SETTINGS) SCAN_DIR=$(CHECKS_METAL_ECO)/scan \
+	  SCAN_LANE=$(METAL_LANE) SCAN_LANE_CHAINS=$(BUILD)/lec_lane/reports/scan_chains.txt
+
+# doubly patched sources, changed lane
+check-four-state-metal-eco:
+	@$(metal_sources_check)
+	@$(MAKE) --no-print-directory check-four-state $(METAL_CHECK_SETTINGS) FOUR_STATE_DIR=$(CHECKS_METAL_ECO)/four_state \
+	  FOUR_STATE_RTL_DIR=$(METAL_SRC)/rtl FOUR_STATE_TOP_RTL='$(METAL_RTL_lec_top)' FOUR_STATE_LANE=$(METAL_LANE)/final.v
+
+# the change's sign-off runs
+check-flat-timing-metal-eco:
+	@$(MAKE) --no-print-directory check-flat-timing $(METAL_CHECK_SETTINGS) FLAT_DIR=$(CHECKS_METAL_ECO)/flat_timing \
+	  FLAT_LAYOUT_lec_lane=$(METAL_LANE) FLAT_LAYOUT_lec_top=$(METAL_TOP) \
+	  FLAT_RUN_lec_lane=$(METAL_LANE_RUN) FLAT_RUN_lec_top=$(METAL_TOP_RUN)
+
+# both windows at the change
+check-idle-power-metal-eco:
+	@$(metal_sources_check)
+	@$(MAKE) --no-print-directory check-idle-power $(METAL_CHECK_SETTINGS) IDLE_POWER=$(CHECKS_METAL_ECO)/idle_power \
+	  IDLE_POWER_SOURCES=$(METAL_SRC)/ IDLE_POWER_NETLIST_lec_lane=$(METAL_LANE)/final.v \
+	  IDLE_POWER_NETLIST_lec_top=$(METAL_TOP)/final.v \
+	  IDLE_POWER_SIGNOFF_lec_lane=$(METAL_LANE_RUN) IDLE_POWER_LAYOUT_lec_lane=$(METAL_LANE) \
+	  IDLE_POWER_SIGNOFF_lec_top=$(METAL_TOP_RUN) IDLE_POWER_LAYOUT_lec_top=$(METAL_TOP)
+
+# The change kept the lane's floorplan, so the outline check still reads the
+# routed lane's 4_pdn.def.
+check-targets-metal-eco:
+	@$(MAKE) --no-print-directory check-targets $(METAL_CHECK_SETTINGS) TARGETS_REPORTS=$(CHECKS_METAL_ECO)/targets \
+	  TOP_ABSTRACT=$(CHECKS_METAL_ECO)/targets/abstract TARGETS_LAYOUTS=lec_lane=$(METAL_LANE) \
+	  TARGETS_PARTITION_LEFS='$(filter-out %/lec_lane.lef,$(PARTITION_LEFS)) $(METAL_LANE)/views/lec_lane.lef'
+
+# the top's abstract from the change's copy
+$(CHECKS_METAL_ECO)/targets/abstract/grade/lec_top.lef: DATABASE = $(METAL_TOP)/final.odb
+
+# every level and the changed lane
+check-spares-metal-eco:
+	@$(MAKE) --no-print-directory check-spares $(METAL_CHECK_SETTINGS) SPARES_DIR=$(CHECKS_METAL_ECO)/spares \
+	  SPARES_METAL_ECO=yes
+
+# top GDS against release 1.2
+check-masks-metal-eco:
+	@$(MAKE) --no-print-directory check-masks $(METAL_CHECK_SETTINGS) MASKS_DIR=$(CHECKS_METAL_ECO)/masks
+else
+# only the grade has the change
+.PHONY: checks-metal-eco
+checks-metal-eco:
+	@echo "checks-metal-eco: the metal-only change is one of the grade's, run it with GRADE=1100"; exit 1
+endif
