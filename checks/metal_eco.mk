@@ -12,6 +12,11 @@ metal_outside = $(strip $(filter-out $(METAL_SRC)/%,$(metal_sources)))
 metal_sources_check = [ -f $(METAL_SRC)/patched ] && [ -z "$(metal_outside)" ] \
   || { echo "$@: FAIL, no patched copy $(METAL_SRC) or sources outside it: $(metal_outside)"; exit 1; }
 
+# A run still being written has no report.json yet, and the idle power
+# check would take the layout's parasitics where a run has none.
+metal_runs = $(METAL_LANE_RUN) $(METAL_TOP_RUN)
+metal_inputs_check = for file in $(1); do [ -f $$file ] || { echo "$@: FAIL, missing $$file"; exit 1; }; done
+
 # layouts read as they stand
 METAL_CHECK_SETTINGS = CELL_MODEL_DIR=$(CHECKS_METAL_ECO)/cells \
   $(addprefix -o ,$(METAL_LANE)/final.odb $(METAL_LANE)/final.gds $(METAL_VIEWS) $(METAL_TOP)/final.def \
@@ -43,6 +48,7 @@ check-four-state-metal-eco:
 
 # the change's sign-off runs
 check-flat-timing-metal-eco:
+	@$(call metal_inputs_check,$(addsuffix /report.json,$(metal_runs)))
 	@$(MAKE) --no-print-directory check-flat-timing $(METAL_CHECK_SETTINGS) FLAT_DIR=$(CHECKS_METAL_ECO)/flat_timing \
 	  FLAT_LAYOUT_lec_lane=$(METAL_LANE) FLAT_LAYOUT_lec_top=$(METAL_TOP) \
 	  FLAT_RUN_lec_lane=$(METAL_LANE_RUN) FLAT_RUN_lec_top=$(METAL_TOP_RUN)
@@ -50,6 +56,7 @@ check-flat-timing-metal-eco:
 # both windows at the change
 check-idle-power-metal-eco:
 	@$(metal_sources_check)
+	@$(call metal_inputs_check,$(foreach run,$(metal_runs),$(run)/report.json $(run)/parasitics/$(IDLE_POWER_CORNER).spef))
 	@$(MAKE) --no-print-directory check-idle-power $(METAL_CHECK_SETTINGS) IDLE_POWER=$(CHECKS_METAL_ECO)/idle_power \
 	  IDLE_POWER_SOURCES=$(METAL_SRC)/ IDLE_POWER_NETLIST_lec_lane=$(METAL_LANE)/final.v \
 	  IDLE_POWER_NETLIST_lec_top=$(METAL_TOP)/final.v \

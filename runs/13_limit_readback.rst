@@ -116,8 +116,21 @@ command's own session (``incompatible database schema revision 0.139 >
 but not cells moved, which needs a start DEF. The configuration now freezes
 the netlist and ports, and the item of cells moved at the top stands in
 ``signoff/pending`` with a ``tool:`` reason; the masks check, which finds no
-base layer of the merged top changed, stands in for it. The full run of the
-top with this configuration was started after this record.
+base layer of the merged top changed, stands in for it. The second run of the top with this configuration passed every check but
+the record, since the first run had written the top's figures without the
+three new ones:
+
+.. code-block:: text
+
+   PASS  frozen       2 of 2 items passed, 86 s
+   PASS  mutants      2 of 2 items passed, 695 s
+   PASS  ir           2 of 2 items passed, 952 s
+           fail listed: 3 figures are not in runs/signoff.csv (--record writes them): metal_eco_cells_added, metal_eco_cells_removed, metal_eco_cells_resized
+   figures: ... power_mw=214.42 period_ns=0.909 setup_slack_ns=0.027807 hold_slack_ns=0.006679 ... metal_eco_cells_added=0 metal_eco_cells_removed=0 metal_eco_cells_resized=0
+   SIGNOFF FAIL lec_top_1100_metal_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+A third run, with ``--record``, was started to write them; its verdict is
+not part of this record.
 
 Timing before and after
 -----------------------
@@ -202,4 +215,9 @@ Not run
 -------
 
 The clean ``make signoff`` of the ten configurations and the release runs of
-the two new ones were not run, so release 1.3 is not released.
+the two new ones were not run, so release 1.3 is not released. The hand-off
+of the change (``make GRADE=1100 handoff handoff-compare``, state
+``metal``) was not run, nor ``make ci``. The gate list's comments were
+completed after the layout was made, so the next build runs the stage again
+on the same gates. The idle-power check at the change had not finished when
+this record was written.
