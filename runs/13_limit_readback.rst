@@ -129,8 +129,11 @@ three new ones:
    figures: ... power_mw=214.42 period_ns=0.909 setup_slack_ns=0.027807 hold_slack_ns=0.006679 ... metal_eco_cells_added=0 metal_eco_cells_removed=0 metal_eco_cells_resized=0
    SIGNOFF FAIL lec_top_1100_metal_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
-A third run, with ``--record``, was started to write them; its verdict is
-not part of this record.
+A third run, with ``--record``, wrote them and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS lec_top_1100_metal_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Timing before and after
 -----------------------

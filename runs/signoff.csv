@@ -118,6 +118,9 @@ lec_top_1100_metal_eco,excepted_endpoints,16
 lec_top_1100_metal_eco,exceptions,6
 lec_top_1100_metal_eco,hold_slack_ns,0.006679
 lec_top_1100_metal_eco,max_delays_ns,2.727
+lec_top_1100_metal_eco,metal_eco_cells_added,0
+lec_top_1100_metal_eco,metal_eco_cells_removed,0
+lec_top_1100_metal_eco,metal_eco_cells_resized,0
 lec_top_1100_metal_eco,period_ns,0.909
 lec_top_1100_metal_eco,power_mw,214.416
 lec_top_1100_metal_eco,setup_slack_ns,0.027807
