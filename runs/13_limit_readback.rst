@@ -214,6 +214,17 @@ worst inner path reads +37.96 ps against +38.03 ps in the lane's sign-off),
 +7.3 ps of hold at FF, and the same slacks as before in ``shift``. Release
 1.1's +27.4 ps was not timed again. Review row DR-46 records the finding.
 
+Own checks at the change
+------------------------
+
+``make GRADE=1100 checks-metal-eco`` ran every own check on the change, and
+each passed: scan shift of all chains at every level, the four-state runs of
+the doubly patched sources and the changed lane, flat timing (+29.6 ps of
+setup at SS, +7.3 ps of hold at FF, both modes), idle power (6.243 of
+72.851 mW, 8.57%), targets (SLVT 0.87%, outline and abstract as at release
+1.2), spares (44 used, 280 left) and masks. The masks and spares checks
+failed on their spoiled copies of the change.
+
 Not run
 -------
 
@@ -222,5 +233,4 @@ the two new ones were not run, so release 1.3 is not released. The hand-off
 of the change (``make GRADE=1100 handoff handoff-compare``, state
 ``metal``) was not run, nor ``make ci``. The gate list's comments were
 completed after the layout was made, so the next build runs the stage again
-on the same gates. The idle-power check at the change had not finished when
-this record was written.
+on the same gates.
