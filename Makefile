@@ -304,7 +304,8 @@ early-%: $(BUILD)/%/6_place.odb
 	signoff run signoff/$*.toml --early $(BUILD)/$*/6_place.def --out $(BUILD)/signoff_early_$*
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) lec_lane_eco lec_top_eco pictures check_bad checks checks_eco) $(ECO_SRC) $(METAL_SRC)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) lec_lane_eco lec_top_eco pictures check_bad checks checks_eco) $(ECO_SRC) $(METAL_SRC) \
+	  $(addprefix $(GRADE_1100_BUILD)/,checks_metal_eco lec_lane_metal_eco lec_top_metal_eco)
 
 FORCE:
 -include ci.mk

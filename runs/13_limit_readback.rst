@@ -221,7 +221,9 @@ Own checks at the change
 each passed: scan shift of all chains at every level, the four-state runs of
 the doubly patched sources and the changed lane, flat timing (+29.6 ps of
 setup at SS, +7.3 ps of hold at FF, both modes), idle power (6.243 of
-72.851 mW, 8.57%), targets (SLVT 0.87%, outline and abstract as at release
+72.692 mW, 8.59%; a first reading of 8.57% took the top's layout parasitics
+while the top's sign-off run was being run again, and the check now fails
+when a sign-off run's parasitics are missing), targets (SLVT 0.87%, outline and abstract as at release
 1.2), spares (44 used, 280 left) and masks. The masks and spares checks
 failed on their spoiled copies of the change.
 
