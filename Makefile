@@ -345,7 +345,7 @@ signoff:
 	$(MAKE) -j 2 $(signoff_sources) signoff-1.0 signoff-grade-1100
 	@status=0; \
 	$(MAKE) -k $(signoff_sources) checks checks-bad checks-eco || status=1; \
-	$(MAKE) -k $(signoff_sources) GRADE=1100 checks checks-bad checks-metal-eco || status=1; \
+	$(MAKE) -k $(signoff_sources) GRADE=1100 checks checks-bad checks-metal-eco checks-metal-eco-bad || status=1; \
 	exit $$status
 
 signoff-1.0:

@@ -82,7 +82,8 @@ check-idle-power-eco:
 
 # the same check on a lane whose root clock gate is held open must fail on the ratio
 IDLE_POWER_BAD = $(IDLE_POWER)/bad
-$(IDLE_POWER_BAD)/lec_lane.v: $(BUILD)/lec_lane/final.v checks/idle_power/spoil_gate.py
+IDLE_POWER_BAD_LANE ?= $(BUILD)/lec_lane/final.v
+$(IDLE_POWER_BAD)/lec_lane.v: $(IDLE_POWER_BAD_LANE) checks/idle_power/spoil_gate.py
 	@mkdir -p $(@D)
 	@$(PYTHON_EXE) checks/idle_power/spoil_gate.py $< 'u_root_gate.u_gate' $@
 

@@ -51,16 +51,16 @@ $(addprefix check-scan-,$(LEVELS)): check-scan-%: $(CELL_MODEL_DIR)/cells.f
 check-scan-eco:
 	@$(MAKE) --no-print-directory check-scan $(ECO_CHECK_SETTINGS) SCAN_DIR=$(CHECKS_ECO)/scan SCAN_LANE=$(ECO_LANE)
 
-# one lane flop is taken out of chain 3, which must then fail alone, shifting
-# a cycle early and with the other polarity
+# one flop of SCAN_LANE's netlist is taken out of chain 3, which must then
+# fail alone, shifting a cycle early and with the other polarity
 SCAN_BAD_CHAIN = 3
 
 check-scan-bad: $(CELL_MODEL_DIR)/cells.f
 	@rm -rf $(SCAN_BAD_DIR) && mkdir -p $(SCAN_BAD_DIR)
-	@$(PYTHON_EXE) -B checks/scan/spoil_chain.py --netlist $(BUILD)/lec_lane/final.v --module lec_lane \
-	  --chains $(BUILD)/lec_lane/reports/scan_chains.txt --chain $(SCAN_BAD_CHAIN) \
+	@$(PYTHON_EXE) -B checks/scan/spoil_chain.py --netlist $(SCAN_LANE)/final.v --module lec_lane \
+	  --chains $(SCAN_LANE_CHAINS) --chain $(SCAN_BAD_CHAIN) \
 	  --out $(SCAN_BAD_DIR)/final.v > $(SCAN_BAD_DIR)/spoil.txt && cat $(SCAN_BAD_DIR)/spoil.txt
 	@if $(call scan_check,lec_lane,$(SCAN_BAD_DIR)/final.v,$(SCAN_BAD_DIR)/lec_lane,$(SCAN_BAD_DIR)/lec_lane.txt); then \
 	  echo "check-scan-bad: the broken chain passed"; exit 1; fi
 	@$(PYTHON_EXE) -B checks/scan/expect_broken.py $(SCAN_BAD_DIR)/lec_lane.txt \
-	  $(BUILD)/lec_lane/reports/scan_chains.txt $(SCAN_BAD_CHAIN)
+	  $(SCAN_LANE_CHAINS) $(SCAN_BAD_CHAIN)

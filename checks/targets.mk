@@ -38,11 +38,13 @@ check-targets-eco:
 	  TARGETS_LAYOUTS=lec_lane=$(ECO_LANE) \
 	  TARGETS_PARTITION_LEFS='$(filter-out %/lec_lane.lef,$(PARTITION_LEFS)) $(ECO_LANE)/views/lec_lane.lef'
 
-# both checks on spoiled copies: SLVT cells renamed into the lane, and a stretched
-# die, a moved lane and a lane that lost half its cells
+# both checks on spoiled copies: SLVT cells renamed into the lane of
+# TARGETS_BAD_LANE, and a stretched die, a moved lane and a lane that lost half
+# its cells
+TARGETS_BAD_LANE ?= $(BUILD)/lec_lane
 check-targets-bad:
 	@mkdir -p $(TARGETS_BAD)
-	$(PYTHON_EXE) -B checks/targets/spoil.py slvt $(BUILD) $(TARGETS_BAD)/slvt
+	$(PYTHON_EXE) -B checks/targets/spoil.py slvt $(BUILD) $(TARGETS_BAD)/slvt $(TARGETS_BAD_LANE)
 	@if $(call slvt_check,$(TARGETS_BAD)/slvt,$(TARGETS_BAD)/slvt.txt) > $(TARGETS_BAD)/slvt.log 2>&1; then \
 	  echo "check-targets-bad: the spoiled netlist passed"; exit 1; fi
 	@$(PYTHON_EXE) -B checks/targets/spoil.py --expect slvt $(TARGETS_BAD)/slvt.txt

@@ -161,19 +161,39 @@ def put_to_use(def_file, netlist_file, cluster, out):
         written.write(used)
     with open(os.path.join(out, "final.v"), "w") as written:
         written.write(netlist)
-
-    # the AND-OR a site to the east, the inverter's input floating
-    site = re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \w+ DO \d+ BY \d+ STEP (\d+) \d+ ;", used, re.M)
-    place = re.compile(rf"^(\s*- {andor} \S+ \+ FIXED \( )(-?\d+)( -?\d+ \) \w+ ;)", re.M)
-    if not site or not place.search(used):
-        sys.exit(f"spoil: no row or no fixed place of {andor}")
-    spoiled = place.sub(lambda found: f"{found[1]}{int(found[2]) + int(site[1])}{found[3]}", used, count=1)
-    section, kept = net_statements(spoiled)
-    take_pin(kept, inverter, "A")
     with open(os.path.join(out, "spoiled.def"), "w") as written:
-        written.write(with_nets(spoiled, section, kept))
+        written.write(move_and_float(used, andor, inverter))
     print(f"spoil: {inverter} and {andor} drive {register}/D in {out}/final.def and final.v; "
           f"{andor} moved by a site and {inverter}/A floating in {out}/spoiled.def")
+
+
+def move_and_float(text, andor, inverter):
+    # the AND-OR a site to the east, the inverter's input floating
+    site = re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \w+ DO \d+ BY \d+ STEP (\d+) \d+ ;", text, re.M)
+    place = re.compile(rf"^(\s*- {andor} \S+ \+ FIXED \( )(-?\d+)( -?\d+ \) \w+ ;)", re.M)
+    if not site or not place.search(text):
+        sys.exit(f"spoil: no row or no fixed place of {andor}")
+    spoiled = place.sub(lambda found: f"{found[1]}{int(found[2]) + int(site[1])}{found[3]}", text, count=1)
+    section, kept = net_statements(spoiled)
+    take_pin(kept, inverter, "A")
+    return with_nets(spoiled, section, kept)
+
+
+def spoil_used(def_file, cluster, out):
+    """Moves an AND-OR spare that a change put to use and floats a used inverter's input."""
+    with open(def_file) as source:
+        text = source.read()
+    _, kept = net_statements(text)
+    drivers = [name for statement in kept
+               for name in re.findall(rf"\( (spare_{cluster}_(?:inv|ao32)_\d+) Y \)", head_of(statement))]
+    andor = next((name for name in drivers if "_ao32_" in name), None)
+    inverter = next((name for name in drivers if "_inv_" in name), None)
+    if not andor or not inverter:
+        sys.exit(f"spoil: {cluster} has no used AO32 or no used inverter in {def_file}")
+    os.makedirs(os.path.dirname(out) or ".", exist_ok=True)
+    with open(out, "w") as written:
+        written.write(move_and_float(text, andor, inverter))
+    print(f"spoil: {andor} of {def_file} moved by a site and {inverter}/A floating in {out}")
 
 
 def expect(case, report, cluster):
@@ -191,6 +211,7 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--netlist")
     parser.add_argument("--use", action="store_true", help="put two spares of the cluster to use and spoil a copy")
+    parser.add_argument("--spoil-used", action="store_true", help="spoil a copy of a DEF whose cluster has spares in use")
     parser.add_argument("--cluster", required=True)
     parser.add_argument("--out")
     parser.add_argument("--expect", choices=sorted(EXPECTED))
@@ -200,6 +221,8 @@ def main():
         expect(arguments.expect, arguments.report, arguments.cluster)
     elif arguments.use:
         put_to_use(arguments.def_file, arguments.netlist, arguments.cluster, arguments.out)
+    elif arguments.spoil_used:
+        spoil_used(arguments.def_file, arguments.cluster, arguments.out)
     else:
         spoil(arguments.def_file, arguments.cluster, arguments.out)
 

@@ -29,10 +29,11 @@ def substitute(pattern, replacement, text, wanted, what):
     return text
 
 
-def level_copy(good, bad, level, files):
+def level_copy(good, bad, level, files, source=None):
+    source = source or os.path.join(good, level)
     os.makedirs(os.path.join(bad, level))
     for name in files:
-        shutil.copyfile(os.path.join(good, level, name), os.path.join(bad, level, name))
+        shutil.copyfile(os.path.join(source, name), os.path.join(bad, level, name))
 
 
 def link(good, bad, level):
@@ -46,9 +47,10 @@ def rewrite(path, change):
         out.write(change(text))
 
 
-def slvt(good, bad):
-    # every regular-threshold cell of the lane, which the top places four times, turns SLVT
-    level_copy(good, bad, "lec_lane", ["final.v", "final.def"])
+def slvt(good, bad, lane=None):
+    # every regular-threshold cell of the lane, which the top places four times,
+    # turns SLVT; a lane laid out apart from the build is read from its own folder
+    level_copy(good, bad, "lec_lane", ["final.v", "final.def"], lane)
     link(good, bad, "lec_top")
     link(good, bad, "lec_density")
     for name in ("final.v", "final.def"):
@@ -112,8 +114,10 @@ def expect(kind, report):
 if sys.argv[1] == "--expect":
     expect(sys.argv[2], sys.argv[3])
 else:
-    kind, good, bad = sys.argv[1:4]
+    kind, good, bad, *lane = sys.argv[1:]
+    if lane and (kind != "slvt" or len(lane) > 1):
+        sys.exit("usage: spoil.py slvt GOOD BAD [LANE] | spoil.py outline|abstract GOOD BAD | spoil.py --expect KIND REPORT")
     if os.path.lexists(bad):
         shutil.rmtree(bad)
     os.makedirs(bad)
-    {"slvt": slvt, "outline": outline, "abstract": abstract}[kind](good, bad)
+    {"slvt": slvt, "outline": outline, "abstract": abstract}[kind](good, bad, *lane)
