@@ -354,7 +354,8 @@ lane, worst of all paths   38.0         28.3         8.5          8.9
 Figures are in ps, with the bit in parentheses. The lane's worst setup moves
 from a path inside the lane (+38.0 ps) to the port of read-data bit 12
 (+28.3 ps), whose gate stands in cluster c01, 24 um south of Q's way to the
-port, and paths that the change does not touch lost up to 11 ps where the
-router moved their wires beside the new ones (run record 13). Release 1.3
-therefore misses the aim of staying within 2 ps of release 1.2's setup, and
+port, and paths that the change does not touch lost up to 11 ps through
+coupling to the new wires, which run beside theirs (run records 13 and 14).
+Holding every other wire while the change is routed lengthens the new nets
+and loses more (run record 14). Release 1.3 therefore misses the aim of staying within 2 ps of release 1.2's setup, and
 the README lists the miss.
