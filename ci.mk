@@ -2,28 +2,49 @@ include tools/equivalence.mk
 
 CI_DIR = $(BUILD)/ci
 CHECK_FLOW_BAD = $(BUILD)/check_flow_bad
-CI_STEPS = bench flow equiv early floorplan grade
+CI_BENCH = lec_lane lec_density lec_top lec_lane_eco
+CI_STREAMS = $(addprefix bench-,$(CI_BENCH)) layout grade
+CI_SOURCES = -o $(ECO_SRC)/sig -o $(ECO_SRC)/patched -o $(METAL_SRC)/sig -o $(METAL_SRC)/patched
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS)) check-flow-bad
+.PHONY: ci ci-bench ci-layout ci-flow ci-equiv ci-early ci-floorplan check-flow-bad
 
-# Each step starts only when the one before has passed, also under -j. The
-# top is placed against the placed partitions, so that no partition is routed.
+# The patched copies are made first, since every stream reads them. Then the
+# bench runs, the layout steps at the first grade and the grade's own run side
+# by side; each stream stops at its first failure.
 ci:
 	@start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  $(MAKE) --no-print-directory ci-$$step PARTITION_VIEWS=placed || { echo "ci: step $$step failed"; exit 1; }; \
-	  echo "ci: step $$step passed at $$(( $$(date +%s) - start )) s"; \
-	done; \
-	echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	$(MAKE) --no-print-directory eco-src metal-eco-src || { echo "ci: the patched sources failed"; exit 1; }; \
+	CI_START=$$start $(MAKE) --no-print-directory -k -j $(words $(CI_STREAMS)) $(CI_SOURCES) \
+	  $(addprefix ci-stream-,$(CI_STREAMS)) PARTITION_VIEWS=placed THREADS=$(CI_THREADS); status=$$?; \
+	passed=$$(ls $(CI_DIR)/passed 2>/dev/null | wc -l); \
+	echo "ci: $$passed of $(words $(CI_STREAMS)) streams passed in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+CI_THREADS = 4
+
+ci-stream-%:
+	@mkdir -p $(CI_DIR)/passed && rm -f $(CI_DIR)/passed/$*
+	@$(MAKE) --no-print-directory $(CI_SOURCES) ci-$* || { echo "ci: stream $* failed"; exit 1; }
+	@touch $(CI_DIR)/passed/$*
+	@echo "ci: stream $* passed at $$(( $$(date +%s) - $${CI_START:-$$(date +%s)} )) s"
 
 # lock, design description, bench and coverage on every level, mutants on the
 # top, and the same with mutants on the lane after the late change
-ci-bench:
-	signoff run -j $(THREADS) signoff/lec_lane.toml --only lock,design,bench,coverage --out $(CI_DIR)/lec_lane_bench
-	signoff run -j $(THREADS) signoff/lec_density.toml --only lock,design,bench,coverage --out $(CI_DIR)/lec_density_bench
-	signoff run -j $(THREADS) signoff/lec_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lec_top_bench
-	$(MAKE) --no-print-directory eco-src
-	signoff run -j $(THREADS) signoff/lec_lane_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lec_lane_eco_bench
+ci_bench_checks = lock,design,bench,coverage$(if $(filter lec_top lec_lane_eco,$(1)),$(comma)mutants)
+comma = ,
+
+ci-bench: $(addprefix ci-bench-,$(CI_BENCH))
+
+ci-bench-%:
+	signoff run -j $(THREADS) signoff/$*.toml --only $(call ci_bench_checks,$*) --out $(CI_DIR)/$*_bench
+
+# the flow through placement at the first grade, its equivalence, the early
+# sign-off runs and the floorplan check, one after another
+ci-layout:
+	@for step in flow equiv early floorplan; do \
+	  $(MAKE) --no-print-directory $(CI_SOURCES) ci-$$step || { echo "ci: step $$step failed"; exit 1; }; \
+	  echo "ci: step $$step passed at $$(( $$(date +%s) - $${CI_START:-$$(date +%s)} )) s"; \
+	done
 
 ci-flow: check-flow-lec_lane check-flow-bad
 
@@ -84,8 +105,14 @@ check-flow-bad: $(BUILD)/lec_lane/5_gpl_equiv.v
 ci-early-%: $(BUILD)/%/6_place.odb
 	signoff run -j $(THREADS) signoff/$*$(SIGNOFF_SUFFIX).toml --early $(BUILD)/$*/6_place.def --out $(CI_DIR)/$*_early
 
-# the same on every level of the 1.1 GHz grade, placed from its own synthesis
-.PHONY: ci-grade
+# the same on every level of the 1.1 GHz grade, placed from its own synthesis,
+# and release 1.3's changed lane from its synthesis, since CI routes no lane
+.PHONY: ci-grade ci-metal-eco-early
 ci-grade:
-	$(MAKE) --no-print-directory GRADE=1100 eco-src
-	$(MAKE) --no-print-directory GRADE=1100 -o $(ECO_SRC)/sig -o $(ECO_SRC)/patched ci-early
+	$(MAKE) --no-print-directory GRADE=1100 $(CI_SOURCES) ci-early
+	$(MAKE) --no-print-directory GRADE=1100 $(CI_SOURCES) ci-metal-eco-early
+
+ifeq ($(GRADE),1100)
+ci-metal-eco-early: $(BUILD)/lec_lane_metal_eco/1_synth.v
+	signoff run -j $(THREADS) signoff/lec_lane_1100_metal_eco.toml --early $< --out $(CI_DIR)/lec_lane_metal_eco_early
+endif
