@@ -248,4 +248,9 @@ DR-46   medium      The grade's flat setup read +17.2 ps on a     The flat check
                     +38.0 ps, and differed from lane to lane on   them one by one, as the sign-off command's
                     one netlist and one set of parasitics.        timer does (timing hook in tools/). The
                                                                   clock was not the cause.
+DR-47   medium      The change's setup loss on paths that it      Traced to coupling to the new wires: only 11  net-by-net wire and
+                    does not touch was put down to the router     untouched nets were routed differently, none  parasitic comparison, fifth
+                    moving their wires, and holding every other   on the paths that lost slack. Holding every   layout (run 14)
+                    wire was not tried.                           other wire lengthened the new nets and lost
+                                                                  more (-34.5 against -3.1 ps in the flow).
 ======  ==========  ============================================  ============================================  ============================

@@ -159,8 +159,8 @@ that the change does not touch lost up to 11 ps (``u_interpolate.s4_lb_step_0
 +30.5 ps), while the clock's arrivals at the 3,529 sinks moved by at most
 0.5 ps: the router moved data wires beside the new ones, which run up to
 90 um from the limit flops to the west row. Which wires moved was not
-traced. Holding every other wire, as the integration notes describe for a
-mask-count change, was not tried. The README lists the miss. Run record 14
+traced. Holding every other wire in place while the change's nets are routed
+was not tried. The README lists the miss. Run record 14
 traces the loss to coupling to the new wires, and gives a fifth layout with
 every other wire held.
 
