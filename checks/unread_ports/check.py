@@ -55,7 +55,7 @@ def check(arguments, report):
         raise Unreadable(f"{arguments.partition_config} lists no unread input named {arguments.prefix}*")
     masters = read_lefs(arguments.lef)
 
-    components, nets = read_def(arguments.partition_def)
+    components, nets, _ = read_def(arguments.partition_def)
     ports = pin_nets(nets)
     report.note(f"{arguments.partition_def} read: {len(components)} components, {len(nets)} nets")
     inside = []
@@ -68,7 +68,7 @@ def check(arguments, report):
     report.result(not inside, f"partition: {len(names) - len(inside)} of {len(names)} unread inputs "
                   "reach no cell" + (f" ({'; '.join(inside[:3])})" if inside else ""))
 
-    components, nets = read_def(arguments.top_def)
+    components, nets, _ = read_def(arguments.top_def)
     ports = pin_nets(nets)
     report.note(f"{arguments.top_def} read: {len(components)} components, {len(nets)} nets")
     partitions = [name for name, c in components.items() if c["master"] == arguments.partition]
