@@ -610,15 +610,15 @@ included, with a TIEHI left open. The outputs are open. The spares are fixed
 and belong to no scan chain and no clock tree. Every placed cell lies within
 20 um of a cluster's centre.
 
-===========  ========  ==============================================  ===============  =======
-level        clusters  cells in each cluster                           spares + ties    share
-===========  ========  ==============================================  ===============  =======
+===========  ========  ===============================================  ===============  =======
+level        clusters  cells in each cluster                            spares + ties    share
+===========  ========  ===============================================  ===============  =======
 lec_lane     18        2 flops, 2 INVx1, 2 INVx2, BUFx2, BUFx4, NAND2,  324 + 36         1.96%
                        NOR2, AOI21, 2 OAI22, 2 XOR2, 3 AO32
 lec_density  18        2 flops, 2 INVx1, INVx2, BUFx2, BUFx4, NAND2,    288 + 36         2.04%
                        NOR2, AOI21, 2 OAI22, 2 XOR2, 2 AO32
-lec_top      41        one of each kind                                451 + 82         2.51%
-===========  ========  ==============================================  ===============  =======
+lec_top      41        one of each kind                                 451 + 82         2.51%
+===========  ========  ===============================================  ===============  =======
 
 The share is of the level's logic cells, the standard cells less the port,
 clock, repair and hold buffers that the layout inserts. The names are
@@ -640,7 +640,10 @@ lane registers). It is a change of release 1.2's lane in the routing layers
 alone; the top's layout is release 1.2's, and only its GDS is merged again
 with the changed lane. The change's views stand in
 ``build/handoff/grade_1100/metal`` beside release 1.2's in ``signed``, each
-with its manifest (``make GRADE=1100 handoff``).
+with its manifest (``make GRADE=1100 handoff``). The change's top view lies
+within 3.18 ps of flat timing at SS and 1.91 ps at FF at its 1,968 port arcs,
+as release 1.2's does, except at ``axi_rst_n`` under its maximum-delay
+exception (``make GRADE=1100 handoff-compare``, run 14).
 
 What changes for the chip:
 

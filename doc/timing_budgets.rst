@@ -212,23 +212,23 @@ same endpoints. Figures are in ps, medians except for the worst; the derate
 cost is the slack that the 5% derates take, and the CRPR credit the slack that
 pessimism removal gives back on the common part of the tree.
 
-===========  ==============  =====  =====  =====  ======  =======  =======  ======  ======  ======  ======
-level        class           < 10   < 0    worst  median  capture  derate   CRPR    hold    clock   data
-                             ps                           - launch cost     credit  time    to Q    path
-===========  ==============  =====  =====  =====  ======  =======  =======  ======  ======  ======  ======
-lane         scan into SI    173    21     -5.4   4.2     33.2     10.1     11.3    6.8     40.8    0.1
-lane         into memories   320    215    -21.6  -5.6    26.8     16.1     5.0     50.0    41.0    27.0
-lane         ports           241    224    -18.7  -12.9   21.7     17.7     0       2.6     0       19.9
-density      scan into SI    258    58     -15.4  6.3     34.9     11.4     16.4    6.8     38.0    0.1
-density      into memories   390    256    -23.1  -6.8    43.7     13.6     16.8    50.0    43.5    30.9
-density      ports           269    269    -34.5  -26.6   27.2     21.2     0       7.8     0       16.3
-density      flop to flop    8      0      6.6    8.9     33.2     19.5     5.3     4.0     41.0    7.8
-top          scan into SI    59     1      -3.5   7.9     41.8     12.0     24.0    6.9     38.4    0.1
-top          out of          137    135    -17.9  -15.2   218.3    23.4     7.3     7.8     211.3   0
+===========  ==============  =====  =====  =====  ======  ========  =======  ======  ======  ======  ======
+level        class           < 10   < 0    worst  median  capture   derate   CRPR    hold    clock   data
+                             ps                           - launch  cost     credit  time    to Q    path
+===========  ==============  =====  =====  =====  ======  ========  =======  ======  ======  ======  ======
+lane         scan into SI    173    21     -5.4   4.2     33.2      10.1     11.3    6.8     40.8    0.1
+lane         into memories   320    215    -21.6  -5.6    26.8      16.1     5.0     50.0    41.0    27.0
+lane         ports           241    224    -18.7  -12.9   21.7      17.7     0       2.6     0       19.9
+density      scan into SI    258    58     -15.4  6.3     34.9      11.4     16.4    6.8     38.0    0.1
+density      into memories   390    256    -23.1  -6.8    43.7      13.6     16.8    50.0    43.5    30.9
+density      ports           269    269    -34.5  -26.6   27.2      21.2     0       7.8     0       16.3
+density      flop to flop    8      0      6.6    8.9     33.2      19.5     5.3     4.0     41.0    7.8
+top          scan into SI    59     1      -3.5   7.9     41.8      12.0     24.0    6.9     38.4    0.1
+top          out of          137    135    -17.9  -15.2   218.3     23.4     7.3     7.8     211.3   0
              partitions
-top          ports           582    575    -24.8  -14.8   34.9     29.3     0       5.8     0       32.7
-top          between clocks  4      0      8.4    9.3     37.5     30.6     0       7.7     36.9    25.6
-===========  ==============  =====  =====  =====  ======  =======  =======  ======  ======  ======  ======
+top          ports           582    575    -24.8  -14.8   34.9      29.3     0       5.8     0       32.7
+top          between clocks  4      0      8.4    9.3     37.5      30.6     0       7.7     36.9    25.6
+===========  ==============  =====  =====  =====  ======  ========  =======  ======  ======  ======  ======
 
 Every endpoint carries the 8 ps uncertainty. No endpoint crossed a
 partition's root clock gate with failing slack, and functional paths between

@@ -1,5 +1,5 @@
 Revision 1.2 of the grade: hold, leakage and spare cells
-=======================================================
+========================================================
 
 Release 1.1 of the grade spent a tenth of every level on hold buffers and had
 no spare cells. This run record covers the revision that fixes hold at its

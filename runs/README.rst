@@ -58,6 +58,17 @@ run   record                       level                    stage    setup WNS  
 13    13_limit_readback.rst        lec_lane_1100_metal_eco  route    -3.1 ps     -3.1 ps    +10.7 ps  0         n/a       0    2,781 um2
 13    13_limit_readback.rst        lec_lane_1100_metal_eco  signoff  +28.3 ps    0          +8.9 ps   0         0         0    2,781 um2
 13    13_limit_readback.rst        lec_top_1100_metal_eco   signoff  +27.8 ps    0          +6.7 ps   0         0         0    3,543 um2
+14    14_release_1_3.rst           lec_lane_1100_metal_eco  route    -34.5 ps    -76.7 ps   +10.6 ps  0         n/a       0    2,781 um2
+14    14_release_1_3.rst           lec_lane                 signoff  +58.0 ps    0          +10.0 ps  0         0         0    2,853 um2
+14    14_release_1_3.rst           lec_density              signoff  +29.3 ps    0          +9.6 ps   0         0         0    2,743 um2
+14    14_release_1_3.rst           lec_top                  signoff  +51.0 ps    0          +3.2 ps   0         0         0    3,728 um2
+14    14_release_1_3.rst           lec_lane_eco             signoff  +25.1 ps    0          +7.2 ps   0         0         0    2,882 um2
+14    14_release_1_3.rst           lec_top_eco              signoff  +52.6 ps    0          +3.2 ps   0         0         0    3,728 um2
+14    14_release_1_3.rst           lec_lane_1100            signoff  +38.0 ps    0          +8.5 ps   0         0         0    2,781 um2
+14    14_release_1_3.rst           lec_density_1100         signoff  +43.6 ps    0          +13.6 ps  0         0         0    2,588 um2
+14    14_release_1_3.rst           lec_top_1100             signoff  +27.8 ps    0          +6.7 ps   0         0         0    3,543 um2
+14    14_release_1_3.rst           lec_lane_1100_metal_eco  signoff  +28.3 ps    0          +8.9 ps   0         0         0    2,781 um2
+14    14_release_1_3.rst           lec_top_1100_metal_eco   signoff  +27.8 ps    0          +6.7 ps   0         0         0    3,543 um2
 ====  ===========================  =======================  =======  ==========  =========  ========  ========  ========  ===  =========
 
 Overflow is the global router's count of gcell edges over capacity after the
@@ -84,3 +95,7 @@ on release 1.2's lane, timed by the flow on their extracted routes, and its
 sign-off rows the runs of the two new configurations on the fourth. Their
 overflow is not given: the change's incremental global route lists the same
 18 congested gcells as release 1.2's routing report.
+The route row of run 14 is the fifth layout of the change, with every other
+wire held, timed as run 13's; its sign-off rows are the clean ``make
+signoff`` of release 1.3 (commit 158a9c3), whose runs repeat the figures of
+runs 07, 11 and 13.
