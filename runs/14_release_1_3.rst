@@ -80,7 +80,22 @@ The spoiled variants of scan, four-state, flat timing, idle power and
 targets at the change, which spoil the changed lane's own netlist, sources
 or parasitics, and a spoiled copy of the changed lane's DEF for the spares
 check (commit 29d4ee6, ``make GRADE=1100 checks-metal-eco-bad``), came after
-commit 158a9c3 and ran in the same checkout afterwards.
+commit 158a9c3 and ran in the same checkout afterwards, beside the release
+runs. Each failed its check for the reason it looks for:
+
+.. code-block:: text
+
+   check-scan-bad: PASS, the check fails chain 3 alone: scan_out follows scan_in after 440 cycles, true
+   check-four-state-bad: both spoiled copies failed as expected
+   check-flat-timing-bad: the check failed the spoiled lane on negative setup slack, the spoiled lane output, the result line
+   PASS check-idle-power fails on a lane with its root clock gate held open
+   check-targets-bad: the slvt check failed the spoiled copy on logic cells, placed cells, lane logic cells, lane placed cells
+   check-spares-bad: build/grade_1100/checks_metal_eco/spares_bad/lec_lane_metal_eco/spoiled.txt fails as expected (moved used spare, floating input)
+   check-masks-bad: build/grade_1100/checks_metal_eco/masks_bad/lec_top.txt fails as expected (base layers, gate, active, moved cell's parent, library cells, summary)
+
+The outline part of the targets check and the base cases of the spares check
+spoil the top's DEF and the base lane's floorplan, which the change keeps and
+the checks at the change read as they are.
 
 =========================  ======================  ======================  ==================
 own check                  release 1.0             release 1.2 (grade)     release 1.3
