@@ -117,7 +117,15 @@ Release runs and hand-off
 
 ``signoff run --release`` on the ten configurations, at most three side by
 side, started after ``make signoff`` had ended, in the same checkout on
-commit de4cd5b. Their verdicts were not in when this record was written.
+commit de4cd5b. The first four passed; the other six had not ended when
+this record was written:
+
+.. code-block:: text
+
+   SIGNOFF PASS lec_lane_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lec_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lec_density_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lec_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
 ``make GRADE=1100 handoff handoff-compare`` ran in a second clone (commit
 caa7e5f) on a hard-linked copy of the clean build, beside the own checks.
