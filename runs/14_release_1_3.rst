@@ -117,8 +117,8 @@ Release runs and hand-off
 
 ``signoff run --release`` on the ten configurations, at most three side by
 side, started after ``make signoff`` had ended, in the same checkout on
-commit de4cd5b. The first four passed; the other six had not ended when
-this record was written:
+commit de4cd5b. All ten passed, the project's two open rows of
+``signoff/pending`` being the project's own, which the command does not count:
 
 .. code-block:: text
 
@@ -126,6 +126,12 @@ this record was written:
    SIGNOFF PASS lec_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS lec_density_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS lec_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS lec_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lec_density: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lec_top_1100_metal_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS lec_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lec_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS lec_lane_1100_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``make GRADE=1100 handoff handoff-compare`` ran in a second clone (commit
 caa7e5f) on a hard-linked copy of the clean build, beside the own checks.
