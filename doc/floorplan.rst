@@ -239,7 +239,7 @@ lower-left corner. A lane gets ten pairs of M6 pins, and the density
 partition 27. The vias between M6 and M7 are cut at a pitch of 0.078 um, and
 those between M8 and M9 at 0.114 um, because the vias that the grid generator
 draws by default break the kit's cut spacing there. M8 and M9 are given 8.4
-and 8.9 mohm/um, which the kit's wire values leave out.
+and 8.9 ohm/um, which the kit's wire values leave out.
 
 The top's static drop analysis takes each partition's current in at the
 midpoint of each of its M6 pins, which for the lanes is the centre line at

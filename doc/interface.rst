@@ -164,8 +164,8 @@ Every register is in the core domain. An access completes with SLVERR and
 changes nothing when its address lies outside the windows or on an offset that
 the window does not decode, when a write's ``wstrb`` is not 1111, or when the
 core domain is in reset. Writes to read-only registers are ignored and
-complete with OKAY. Counters are 32 bits, wrap, and are cleared by the core
-reset.
+complete with OKAY. Bits outside a register's fields read as 0 and are ignored
+on writes. Counters are 32 bits, wrap, and are cleared by the core reset.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -175,7 +175,9 @@ offset  name        type  reset       fields
 ======  ==========  ====  ==========  =====================================
 0x000   ID          RO    0x4C454331  identifies the block
 0x004   SUBFIELD    RW    10          4:0 S, the sub-field is 2^S AU wide
-0x008   STATUS      RO    0           1:0 tiles available, 2 stripe released
+0x008   STATUS      RO    0           1:0 tiles available, 2 a stripe is
+                                      released and its last beat is not
+                                      yet dealt
 0x00C   IRQ_STATUS  W1C   0           0 tile sent, 1 stripe released,
                                       2 pass-2 stripe taken
 0x010   IRQ_ENABLE  RW    0           2:0 enables of IRQ_STATUS
@@ -194,14 +196,16 @@ Density registers
 offset  name        type  reset       fields
 ======  ==========  ====  ==========  =====================================
 0x000   ID          RO    0x4C454344  identifies the partition
-0x004   GRID        RW    12          3:0 G; a write below 8 sets 8, above
-                                      14 sets 14
+0x004   GRID        RW    12          3:0 G, a value of bits 3:0 below 8
+                                      sets 8, above 14 sets 14
 0x008   WEIGHT1     RW    0           15:0 W1, signed
 0x00C   WEIGHT2     RW    0           15:0 W2, signed
 0x010   WEIGHT4     RW    0           15:0 W4, signed
 0x014   WEIGHT8     RW    0           15:0 W8, signed
-0x018   STATUS      RO    0           2:0 sequencer state, 3 previous rows
-                                      valid
+0x018   STATUS      RO    0           2:0 sequencer state, 3 the tile being
+                                      formed uses the previous stripe's
+                                      rows (from the drain of the second
+                                      stripe after a core reset)
 0x01C   SHOTS       RO    0           pass-1 shots taken
 0x020   TILES       RO    0           tiles sent
 ======  ==========  ====  ==========  =====================================
@@ -220,7 +224,9 @@ offset  name        type  reset       fields
                                       partition
 0x008   SR_GAIN     RW    0           15:0 short-range gain, signed
 0x00C   STATUS      RO    0x2         0 active half (1 = B), 1 spare half
-                                      free, 11:2 shot buffer entries
+                                      free, 11:2 beats written to the shot
+                                      buffer and still to leave the lane,
+                                      the output stage included
 0x010   SHOTS_IN    RO    0           shots taken
 0x014   SHOTS_OUT   RO    0           shots sent, end-of-stripe beats aside
 0x018   SPLITS      RO    0           extra pieces from splits
@@ -243,11 +249,11 @@ into the lane's edge-bias limit L, which a core reset sets to 255 (no limit).
 A read of TABLE[63] returns the table entry, not L.
 
 Release 1.3 of the grade adds LIMIT, which shows the bounds that the bias
-stage uses: min(L, 127) in bits 6:0 and min(L, 128) in bits 15:8, the other
-bits 0. L of 128 and above reads 0x0000807F, the value after a core reset, so
-LIMIT tells software that the limit is off, not which L was written. A write
-to LIMIT is ignored and completes with OKAY. Offsets from 0x02C up to 0x3FC
-are not decoded and complete with SLVERR.
+stage uses: min(L, 127) in bits 6:0 and min(L, 128) in bits 15:8. L of 128
+and above reads 0x0000807F, the value after a core reset, so LIMIT tells
+software that the limit is off, not which L was written. A write to LIMIT is
+ignored and completes with OKAY. Offsets from 0x02C up to 0x3FC are not
+decoded and complete with SLVERR.
 
 Where requests meet
 -------------------
@@ -299,12 +305,18 @@ first cycle after a reset ends                 a transfer offered then is
                                                for the 128-cycle clear)
 =============================================  ===============================
 
+An access arrives when the slave takes it: a read with its address, a write
+with the first of its address and data.
+
 Programming
 -----------
 
 After power-up, software writes the 64 table entries, GRID into the density
 partition and every lane, the four weights, every lane's SR_GAIN and SUBFIELD.
-Streams can then start. These registers are rewritten only between stripes.
+Streams can then start. These registers are rewritten only between stripes,
+that is, while no stripe is in flight: every beat offered has been taken on
+both passes, every lane has sent the end-of-stripe beat of the last stripe,
+and no beat of the next stripe has been offered.
 After the late change, TABLE[63] holds the edge-bias limit, and software
 writes it again after every core reset. From release 1.3 of the grade,
 software can read LIMIT in each lane's window to see the bounds in effect: a

@@ -47,7 +47,7 @@ shots, slot k in bits 64k+63 to 64k. ``keep[k]`` marks a slot that holds a shot.
 ``last`` marks the final beat of a stripe. A beat with ``last`` set may hold no
 shot. A transfer takes place on a rising edge of ``clk`` with ``valid`` and
 ``ready`` both high. Once ``valid`` is high, the sender holds the beat until it
-is taken.
+is taken. The lanes' outputs (``out_``) follow the same rule.
 
 Grid and tile
 ~~~~~~~~~~~~~
@@ -128,8 +128,8 @@ and then by columns:
    t       = (S * RECIP(nrows) + 2^15) >> 16
    avg[q]  = min((t * RECIP(ncols) + 2^15) >> 16, 65535)
 
-A uniform density therefore gives the same average, within one LSB of the
-rounded reciprocals, in every row and column and at every radius.
+A uniform density therefore gives the same average in every row and column and
+at every radius, within 8 LSB, from the rounding of the reciprocals.
 
 Maps
 ~~~~
@@ -153,9 +153,11 @@ Dealer
 The dealer takes pass-2 beats and sends each kept shot, in slot order, to the
 queue of lane ``(x >> S) mod 4``. A stripe is dealt only after its tile has
 been sent. When it releases a stripe, the dealer first puts a stripe-start
-marker into every lane queue. When it takes a beat with ``last``, it puts an
+marker into every lane queue. When it deals a beat with ``last``, it puts an
 end-of-stripe marker into every lane queue behind the beat's shots. The
-dealer then waits for the next tile before it takes another beat.
+dealer then waits for the next tile before it deals another beat. While the
+dealer waits for a tile, the pass-2 port can take up to three beats, which
+wait in the ingress and the dealer.
 
 The release follows the tile by a fixed count. The density partition raises
 ``map_done`` with the last beat of a tile. Exactly five cycles after
@@ -256,7 +258,8 @@ left, upper right. Each extra piece stalls the lane's input for one cycle. Every
 piece has the shape code of its shot.
 
 Row. Two pieces are in the same row when their shots had the same original y
-and the pieces have the same position in a split in y (lower or upper).
+and the pieces have the same position in a split in y (lower or upper). An
+unsplit shot counts as lower.
 
 Conflict clip. The conflict window holds the last CONFLICT_DEPTH pieces that
 the lane has written, each with its row and its left and right edges. The
@@ -376,8 +379,10 @@ the tile is sent as 128 beats in ascending address order, one a cycle with
 no back-pressure, and ``map_done`` comes with beat 127. Beat
 ``a = {j[1:0], i[4:0]}`` carries the points of rows 2j and 2j + 1 and columns
 2i and 2i + 1, one for each map bank. Pass 1 of the next stripe is taken from
-the end of the drain. A stripe that ends before the sequencer has sent the
-previous tile waits with ``pass1_ready`` low.
+the end of the drain. ``pass1_ready`` is still high in the cycle after a beat
+with ``last``, and one more beat can be taken then. That beat waits in the
+port register until the drain ends. A stripe that ends before the sequencer
+has sent the previous tile waits with ``pass1_ready`` low.
 
 Top
 ~~~
@@ -420,8 +425,11 @@ that the four corners of a cell are read together. The CD table is one
 ``fakeram7_64x28``. The shot buffer is a 512-entry FIFO in two
 ``fakeram_256x64``, even entries in one and odd in the other, so that a write
 and a read go to opposite banks. A two-entry output stage lets a shot leave
-every cycle. ``out_ready`` is not registered at the boundary, because it drives
-the load enables of the output stage in the same cycle.
+every cycle. The lane stops taking shots while its shot buffer holds 384
+entries or more, since every beat already taken can become four pieces. A
+beat counts as an entry until it leaves the output stage. ``out_ready`` is not
+registered at the boundary, because it drives the load enables of the output
+stage in the same cycle.
 
 CONFLICT_DEPTH is the lane's sizing parameter (planned 8, from 4 to 12). It was
 set once, after the first synthesis, to the value whose lane size lies nearest
