@@ -304,20 +304,22 @@ early-%: $(BUILD)/%/6_place.odb
 	signoff run signoff/$*.toml --early $(BUILD)/$*/6_place.def --out $(BUILD)/signoff_early_$*
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) lec_lane_eco lec_top_eco pictures check_bad checks checks_eco) $(ECO_SRC) $(METAL_SRC) \
-	  $(addprefix $(GRADE_1100_BUILD)/,checks_metal_eco lec_lane_metal_eco lec_top_metal_eco)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) lec_lane_eco lec_top_eco pictures check_bad checks checks_eco) $(ECO_SRC) $(GRADE_SRC)
 
 FORCE:
 -include ci.mk
 include eco.mk
-include metal_eco.mk
 include handoff.mk
 include hold.mk
 include leakage.mk
 
 # the project's own checks of what the sign-off command does not measure,
 # and each of them on a spoiled input
-include $(sort $(wildcard checks/*.mk))
+# Release 1.3's change in metal (metal_eco.mk and its checks in
+# checks/metal_eco.mk and checks/masks.mk) is not built here: the grade's
+# levels are laid out afresh with its patch. Those files run at the release's
+# own commit.
+include $(filter-out checks/metal_eco.mk checks/masks.mk,$(sort $(wildcard checks/*.mk)))
 # The project's grid solve (make check-power-grid) stood in for the sign-off
 # command's power and drop while the command could not run them at the
 # density partition and the top. The command now judges them at every level,
@@ -332,20 +334,19 @@ checks: $(addprefix check-,$(OWN_CHECKS))
 checks-bad: $(addprefix check-,$(addsuffix -bad,$(OWN_CHECKS)))
 
 # every level from its sources to GDS, then the sign-off command on each, the
-# partitions first since the top's run reads theirs, then the late change on
-# the signed-off lane and its runs. The 1.1 GHz grade's levels and runs go side
-# by side with 1.0's, both reading the patched copy made first, and end with
-# release 1.3's change in metal on the grade's signed-off lane. Then the own
-# checks run on the design before and after the late change and on the grade.
+# partitions first since the top's run reads theirs, then the ECO on the
+# signed-off lane and top and their runs. The 1.1 GHz grade's levels and runs
+# go side by side with 1.0's, each reading its patched copy made first. Then
+# the own checks run on the design before and after the ECO and on the grade.
 # The steps run in turn, and a failed check stops nothing after it.
 .PHONY: signoff-1.0
-signoff_sources = -o $(ECO_SRC)/sig -o $(ECO_SRC)/patched -o $(METAL_SRC)/sig -o $(METAL_SRC)/patched
+signoff_sources = -o $(ECO_SRC)/sig -o $(ECO_SRC)/patched -o $(GRADE_SRC)/sig -o $(GRADE_SRC)/patched
 signoff:
-	$(MAKE) eco-src metal-eco-src
+	$(MAKE) eco-src grade-src
 	$(MAKE) -j 2 $(signoff_sources) signoff-1.0 signoff-grade-1100
 	@status=0; \
 	$(MAKE) -k $(signoff_sources) checks checks-bad checks-eco || status=1; \
-	$(MAKE) -k $(signoff_sources) GRADE=1100 checks checks-bad checks-metal-eco checks-metal-eco-bad || status=1; \
+	$(MAKE) -k $(signoff_sources) GRADE=1100 checks checks-bad || status=1; \
 	exit $$status
 
 signoff-1.0:
@@ -353,6 +354,7 @@ signoff-1.0:
 	$(MAKE) gds-lec_top
 	$(MAKE) signoff-lec_lane signoff-lec_density
 	$(MAKE) signoff-lec_top
-	$(MAKE) eco eco-views $(ECO_TOP)/final.gds
+	$(MAKE) eco eco-views
+	$(MAKE) eco-top
 	$(MAKE) signoff-lec_lane_eco
 	$(MAKE) signoff-lec_top_eco

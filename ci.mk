@@ -4,7 +4,7 @@ CI_DIR = $(BUILD)/ci
 CHECK_FLOW_BAD = $(BUILD)/check_flow_bad
 CI_BENCH = lec_lane lec_density lec_top lec_lane_eco
 CI_STREAMS = $(addprefix bench-,$(CI_BENCH)) layout grade
-CI_SOURCES = -o $(ECO_SRC)/sig -o $(ECO_SRC)/patched -o $(METAL_SRC)/sig -o $(METAL_SRC)/patched
+CI_SOURCES = -o $(ECO_SRC)/sig -o $(ECO_SRC)/patched -o $(GRADE_SRC)/sig -o $(GRADE_SRC)/patched
 
 .PHONY: ci ci-bench ci-layout ci-flow ci-equiv ci-early ci-floorplan check-flow-bad
 
@@ -13,7 +13,7 @@ CI_SOURCES = -o $(ECO_SRC)/sig -o $(ECO_SRC)/patched -o $(METAL_SRC)/sig -o $(ME
 # by side; each stream stops at its first failure.
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco-src metal-eco-src || { echo "ci: the patched sources failed"; exit 1; }; \
+	$(MAKE) --no-print-directory eco-src grade-src || { echo "ci: the patched sources failed"; exit 1; }; \
 	CI_START=$$start $(MAKE) --no-print-directory -k -j $(words $(CI_STREAMS)) $(CI_SOURCES) \
 	  $(addprefix ci-stream-,$(CI_STREAMS)) PARTITION_VIEWS=placed THREADS=$(CI_THREADS); status=$$?; \
 	passed=$$(ls $(CI_DIR)/passed 2>/dev/null | wc -l); \
@@ -105,14 +105,7 @@ check-flow-bad: $(BUILD)/lec_lane/5_gpl_equiv.v
 ci-early-%: $(BUILD)/%/6_place.odb
 	signoff run -j $(THREADS) signoff/$*$(SIGNOFF_SUFFIX).toml --early $(BUILD)/$*/6_place.def --out $(CI_DIR)/$*_early
 
-# the same on every level of the 1.1 GHz grade, placed from its own synthesis,
-# and release 1.3's changed lane from its synthesis, since CI routes no lane
-.PHONY: ci-grade ci-metal-eco-early
+# the same on every level of the 1.1 GHz grade, placed from its own synthesis
+.PHONY: ci-grade
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1100 $(CI_SOURCES) ci-early
-	$(MAKE) --no-print-directory GRADE=1100 $(CI_SOURCES) ci-metal-eco-early
-
-ifeq ($(GRADE),1100)
-ci-metal-eco-early: $(BUILD)/lec_lane_metal_eco/1_synth.v
-	signoff run -j $(THREADS) signoff/lec_lane_1100_metal_eco.toml --early $< --out $(CI_DIR)/lec_lane_metal_eco_early
-endif

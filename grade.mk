@@ -1,9 +1,12 @@
-# The 1.1 GHz speed grade is the design after the late change, its patch on
-# a copy of the sources, synthesized and laid out afresh for a core clock of
-# 909 ps with no ECO. It is built by the same rules as release 1.0, with
-# GRADE=1100, in a folder of its own beside 1.0's databases.
+# The 1.1 GHz speed grade is the design after the late change with the
+# lane's LIMIT register, its patches applied in turn to a copy of the sources,
+# synthesized and laid out afresh for a core clock of 909 ps with no ECO. It
+# is built by the same rules as release 1.0, with GRADE=1100, in a folder of
+# its own beside 1.0's databases.
 GRADE_1100_BUILD = build/grade_1100
 GRADE_1100_PERIOD_PS = 909
+GRADE_PATCHES = eco/lec_lane_limit.patch eco/lec_lane_readback.patch eco/lec_table_reset.patch
+GRADE_SRC = build/grade_src
 
 ifeq ($(GRADE),1100)
 BUILD = $(GRADE_1100_BUILD)
@@ -21,11 +24,11 @@ VTS = RVT LVT SLVT
 SYNTH_VTS = RVT LVT
 
 # every level from the patched copy, the lane with its limit register
-grade_sources = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(1))
-RTL_lec_lane = $(call grade_sources,rtl/lec_pkg.sv $(WRAPPERS) $(LANE_RTL)) $(ECO_SRC)/rtl/lec_lane_limit.sv
+grade_sources = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(1))
+RTL_lec_lane = $(call grade_sources,rtl/lec_pkg.sv $(WRAPPERS) $(LANE_RTL)) $(GRADE_SRC)/rtl/lec_lane_limit.sv
 RTL_lec_density = $(call grade_sources,rtl/lec_pkg.sv $(WRAPPERS) $(DENSITY_RTL))
 RTL_lec_top = $(call grade_sources,rtl/lec_pkg.sv $(WRAPPERS) $(sort $(wildcard rtl/lec_top*.sv)) $(LANE_RTL) $(DENSITY_RTL)) \
-  $(ECO_SRC)/rtl/lec_lane_limit.sv
+  $(GRADE_SRC)/rtl/lec_lane_limit.sv
 
 GRADE_SETTINGS = flow/grade_1100.tcl
 # release 1.2 of the grade adds the spare cells' and the recovery stages, and
@@ -42,16 +45,13 @@ endif
 grade_1100_make = $(MAKE) --no-print-directory GRADE=1100
 
 grade-1100:
-	$(grade_1100_make) eco-src
+	$(grade_1100_make) grade-src
 	$(grade_1100_make) gds-lec_lane gds-lec_density views-lec_lane views-lec_density
 	$(grade_1100_make) gds-lec_top
 
-# release 1.3's change in metal follows on the signed-off lane of release 1.2
 signoff-grade-1100: grade-1100
 	$(grade_1100_make) signoff-lec_lane signoff-lec_density
 	$(grade_1100_make) signoff-lec_top
-	$(grade_1100_make) metal-eco-layout
-	$(grade_1100_make) signoff-metal-eco
 
 # Release 1.0's routed levels timed at the grade's period from their sign-off
 # runs' netlists and parasitics, at the slow corner in func, with every failing

@@ -23,24 +23,16 @@ handoff_budgets_eco_lec_density = signoff/lec_density.toml
 # The 1.1 GHz grade hands off one state, its own layouts as signed off, with
 # the budgets of its own sign-off files and of its section of the document.
 HANDOFF_BUDGET_SECTION = Partitions
-# Release 1.3's change in metal is a second state of the grade, beside 1.2.
 ifeq ($(GRADE),1100)
 HANDOFF = build/handoff/grade_1100
-HANDOFF_STATES = signed metal
+HANDOFF_STATES = signed
 handoff_budgets_signed_lec_lane = signoff/lec_lane_1100.toml
 handoff_budgets_signed_lec_density = signoff/lec_density_1100.toml
-handoff_layout_metal_lec_lane = $(METAL_LANE)
-handoff_layout_metal_lec_density = $(BUILD)/lec_density
-handoff_layout_metal_lec_top = $(METAL_TOP)
-handoff_budgets_metal_lec_lane = signoff/lec_lane_1100_metal_eco.toml
-handoff_budgets_metal_lec_density = signoff/lec_density_1100.toml
 HANDOFF_BUDGET_SECTION = Speed grade 1.1 GHz
 endif
 
-# The file whose rule writes a layout's database. The copied tops' databases
-# are written by the rule of their DEF; named themselves, they would match the
-# flow's pattern rule for final.odb and start a layout run.
-handoff_database = $(if $(filter $(ECO_TOP) $(METAL_TOP),$(1)),$(1)/final.def,$(1)/final.odb)
+# the file whose rule writes a layout's database
+handoff_database = $(1)/final.odb
 
 # what a level's mode files read
 handoff_constraints = $(wildcard constraints/$(1).sdc constraints/$(1)_*) constraints/lec_margins.tcl /opt/signoff/sdc.tcl

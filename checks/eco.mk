@@ -1,17 +1,16 @@
 # Each -eco variant runs its check's own rules again in a make of their own,
-# with the changed lane and the ECO's sign-off runs in place of the signed-off
-# ones, and writes under CHECKS_ECO.
+# with the changed lane and top and the ECO's sign-off runs in place of the
+# signed-off ones, and writes under CHECKS_ECO.
 CHECKS_ECO = $(BUILD)/checks_eco
 ECO_LANE_RUN = $(BUILD)/signoff/lec_lane_eco
 ECO_TOP_RUN = $(BUILD)/signoff/lec_top_eco
 
-# The checks read the changed lane's layout and views as they stand: -o keeps
+# The checks read the changed layouts and views as they stand: -o keeps
 # their makes from running the ECO again when its scripts are newer.
-ECO_CHECK_SETTINGS = CELL_MODEL_DIR=$(CHECKS_ECO)/cells $(addprefix -o ,$(ECO_LANE)/final.odb $(ECO_VIEWS))
+ECO_CHECK_SETTINGS = CELL_MODEL_DIR=$(CHECKS_ECO)/cells $(addprefix -o ,$(ECO_LANE)/final.odb $(ECO_VIEWS) $(ECO_TOP)/final.odb)
 
-# the top's sources with the patched lane
-ECO_RTL_lec_top = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_lec_top)) \
-  $(filter-out $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_lec_lane)),$(RTL_lec_lane_eco))
+# the top's patched sources
+ECO_RTL_lec_top = $(RTL_lec_top_eco)
 
 OWN_CHECKS_ECO = scan-eco four-state-eco flat-timing-eco idle-power-eco targets-eco
 

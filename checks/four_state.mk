@@ -6,7 +6,8 @@ FOUR_STATE_RTL_DIR ?= rtl
 FOUR_STATE_MACROS = $(sort $(wildcard $(FOUR_STATE_RTL_DIR)/macros/*.sv))
 FOUR_STATE_TOP_RTL ?= $(RTL_lec_top)
 FOUR_STATE_LANE ?= $(BUILD)/lec_lane/final.v
-FOUR_STATE_NETLISTS = $(BUILD)/lec_density/final.v $(FOUR_STATE_LANE) $(BUILD)/lec_top/final.v
+FOUR_STATE_TOP ?= $(BUILD)/lec_top/final.v
+FOUR_STATE_NETLISTS = $(BUILD)/lec_density/final.v $(FOUR_STATE_LANE) $(FOUR_STATE_TOP)
 FOUR_STATE_OPTIONS = $(SIM_DEFAULT_TIMESCALE) $(SIM_THREAD_OPTIONS)
 FOUR_STATE_TIME_LIMIT = 900
 FOUR_STATE_CONTROLS = 18
@@ -68,7 +69,8 @@ check-four-state-netlist: $(CELL_MODEL_DIR)/cells.f
 # both runs again on the patched sources and the changed lane's netlist
 check-four-state-eco:
 	@$(MAKE) --no-print-directory check-four-state $(ECO_CHECK_SETTINGS) FOUR_STATE_DIR=$(CHECKS_ECO)/four_state \
-	  FOUR_STATE_RTL_DIR=$(ECO_SRC)/rtl FOUR_STATE_TOP_RTL='$(ECO_RTL_lec_top)' FOUR_STATE_LANE=$(ECO_LANE)/final.v
+	  FOUR_STATE_RTL_DIR=$(ECO_SRC)/rtl FOUR_STATE_TOP_RTL='$(ECO_RTL_lec_top)' FOUR_STATE_LANE=$(ECO_LANE)/final.v \
+	  FOUR_STATE_TOP=$(ECO_TOP)/final.v
 
 # $(call four_state_expect_failure,name,folder) passes only if the run failed
 # on out_valid of every lane

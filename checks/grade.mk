@@ -1,8 +1,8 @@
 ifeq ($(GRADE),1100)
 # the four-state and idle-power runs read the patched copy of the sources,
 # and the workload runs at the grade's clock
-FOUR_STATE_RTL_DIR = $(ECO_SRC)/rtl
-IDLE_POWER_SOURCES = $(ECO_SRC)/
+FOUR_STATE_RTL_DIR = $(GRADE_SRC)/rtl
+IDLE_POWER_SOURCES = $(GRADE_SRC)/
 IDLE_POWER_PERIOD_NS := $(shell awk 'BEGIN { print $(CLOCK_PERIOD_PS) / 1000 }')
 
 # The grade keeps release 1.0's outline and pins, so the targets check

@@ -75,6 +75,7 @@ check-idle-power: $(foreach window,load rest,$(IDLE_POWER)/$(window).power.tsv $
 
 # both windows again with the changed lane and the patched sources
 IDLE_POWER_ECO = IDLE_POWER=$(CHECKS_ECO)/idle_power IDLE_POWER_NETLIST_lec_lane=$(ECO_LANE)/final.v \
+  IDLE_POWER_NETLIST_lec_top=$(ECO_TOP)/final.v IDLE_POWER_LAYOUT_lec_top=$(ECO_TOP) \
   IDLE_POWER_SOURCES=$(ECO_SRC)/ IDLE_POWER_SIGNOFF_lec_lane=$(ECO_LANE_RUN) IDLE_POWER_SIGNOFF_lec_top=$(ECO_TOP_RUN) \
   IDLE_POWER_LAYOUT_lec_lane=$(ECO_LANE)
 check-idle-power-eco:

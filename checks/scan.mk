@@ -6,13 +6,16 @@ SCAN_MODELS = $(sort $(wildcard rtl/macros/*.sv))
 # leaves the chains as they were may take the report of the lane it started from
 SCAN_LANE ?= $(BUILD)/lec_lane
 SCAN_LANE_CHAINS ?= $(SCAN_LANE)/reports/scan_chains.txt
-scan_chains = $(if $(filter lec_lane,$(1)),$(SCAN_LANE_CHAINS),$(BUILD)/$(1)/reports/scan_chains.txt)
+# the top's layout folder
+SCAN_TOP ?= $(BUILD)/lec_top
+scan_folder = $(if $(filter lec_top,$(1)),$(SCAN_TOP),$(BUILD)/$(1))
+scan_chains = $(if $(filter lec_lane,$(1)),$(SCAN_LANE_CHAINS),$(call scan_folder,$(1))/reports/scan_chains.txt)
 
 # top scan ports: 9:0 the top's chains, 17:10 the density partition's,
 # 8k+25:8k+18 lane k's
 scan_netlists_lec_lane = $(SCAN_LANE)/final.v
 scan_netlists_lec_density = $(BUILD)/lec_density/final.v
-scan_netlists_lec_top = $(BUILD)/lec_top/final.v $(BUILD)/lec_density/final.v $(SCAN_LANE)/final.v
+scan_netlists_lec_top = $(SCAN_TOP)/final.v $(BUILD)/lec_density/final.v $(SCAN_LANE)/final.v
 scan_partitions_lec_top = u_density=$(BUILD)/lec_density/reports/scan_chains.txt:10 \
   u_lane0=$(SCAN_LANE_CHAINS):18 \
   u_lane1=$(SCAN_LANE_CHAINS):26 \
@@ -47,9 +50,10 @@ check-scan: $(addprefix check-scan-,$(LEVELS))
 $(addprefix check-scan-,$(LEVELS)): check-scan-%: $(CELL_MODEL_DIR)/cells.f
 	@$(call scan_check,$*,$(scan_netlists_$*),$(SCAN_DIR)/$*,$(SCAN_DIR)/$*.txt)
 
-# every level again with the changed lane
+# every level again with the changed lane and top
 check-scan-eco:
-	@$(MAKE) --no-print-directory check-scan $(ECO_CHECK_SETTINGS) SCAN_DIR=$(CHECKS_ECO)/scan SCAN_LANE=$(ECO_LANE)
+	@$(MAKE) --no-print-directory check-scan $(ECO_CHECK_SETTINGS) SCAN_DIR=$(CHECKS_ECO)/scan SCAN_LANE=$(ECO_LANE) \
+	  SCAN_TOP=$(ECO_TOP)
 
 # one flop of SCAN_LANE's netlist is taken out of chain 3, which must then
 # fail alone, shifting a cycle early and with the other polarity

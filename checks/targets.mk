@@ -30,12 +30,12 @@ check-slvt:
 check-outline:
 	$(call outline_check,$(BUILD),$(TARGETS_REPORTS)/outline.txt)
 
-# Both checks again with the changed lane's netlist, DEF and view. The ECO
-# kept the lane's floorplan, so its utilization before placement is still
-# that of the signed-off lane's 4_pdn.def.
+# Both checks again with the changed lane's and top's netlists and DEFs and
+# the lane's view. The ECO kept the floorplans, so the lane's utilization
+# before placement is still that of the signed-off lane's 4_pdn.def.
 check-targets-eco:
 	@$(MAKE) --no-print-directory check-targets $(ECO_CHECK_SETTINGS) TARGETS_REPORTS=$(CHECKS_ECO)/targets \
-	  TARGETS_LAYOUTS=lec_lane=$(ECO_LANE) \
+	  TARGETS_LAYOUTS='lec_lane=$(ECO_LANE) lec_top=$(ECO_TOP)' \
 	  TARGETS_PARTITION_LEFS='$(filter-out %/lec_lane.lef,$(PARTITION_LEFS)) $(ECO_LANE)/views/lec_lane.lef'
 
 # both checks on spoiled copies: SLVT cells renamed into the lane of

@@ -1,20 +1,20 @@
 {
   "top": "lec_density",
   "files": [
-    "build/eco_src/rtl/lec_pkg.sv",
-    "build/eco_src/rtl/lec_clock_gate.sv",
-    "build/eco_src/rtl/lec_density.sv",
-    "build/eco_src/rtl/lec_density_bin.sv",
-    "build/eco_src/rtl/lec_density_boxsum.sv",
-    "build/eco_src/rtl/lec_density_broadcast.sv",
-    "build/eco_src/rtl/lec_density_buffers.sv",
-    "build/eco_src/rtl/lec_density_normalize.sv",
-    "build/eco_src/rtl/lec_density_port.sv",
-    "build/eco_src/rtl/lec_density_recip.sv",
-    "build/eco_src/rtl/lec_density_regs.sv",
-    "build/eco_src/rtl/lec_density_sequencer.sv",
-    "build/eco_src/rtl/lec_ram_256x64.sv",
-    "build/eco_src/rtl/lec_regfile_128x64.sv"
+    "build/grade_src/rtl/lec_pkg.sv",
+    "build/grade_src/rtl/lec_clock_gate.sv",
+    "build/grade_src/rtl/lec_density.sv",
+    "build/grade_src/rtl/lec_density_bin.sv",
+    "build/grade_src/rtl/lec_density_boxsum.sv",
+    "build/grade_src/rtl/lec_density_broadcast.sv",
+    "build/grade_src/rtl/lec_density_buffers.sv",
+    "build/grade_src/rtl/lec_density_normalize.sv",
+    "build/grade_src/rtl/lec_density_port.sv",
+    "build/grade_src/rtl/lec_density_recip.sv",
+    "build/grade_src/rtl/lec_density_regs.sv",
+    "build/grade_src/rtl/lec_density_sequencer.sv",
+    "build/grade_src/rtl/lec_ram_256x64.sv",
+    "build/grade_src/rtl/lec_regfile_128x64.sv"
   ],
   "inc": [],
   "clocks": [
@@ -32,35 +32,35 @@
   "bench": {
     "top": "lec_tb",
     "files": [
-      "build/eco_src/rtl/lec_lane.sv",
-      "build/eco_src/rtl/lec_lane_address.sv",
-      "build/eco_src/rtl/lec_lane_bias.sv",
-      "build/eco_src/rtl/lec_lane_buffer.sv",
-      "build/eco_src/rtl/lec_lane_conflict.sv",
-      "build/eco_src/rtl/lec_lane_edge.sv",
-      "build/eco_src/rtl/lec_lane_input.sv",
-      "build/eco_src/rtl/lec_lane_interpolate.sv",
-      "build/eco_src/rtl/lec_lane_limit.sv",
-      "build/eco_src/rtl/lec_lane_maps.sv",
-      "build/eco_src/rtl/lec_lane_output.sv",
-      "build/eco_src/rtl/lec_lane_registers.sv",
-      "build/eco_src/rtl/lec_lane_split.sv",
-      "build/eco_src/rtl/lec_lane_table.sv",
-      "build/eco_src/rtl/lec_ram_64x28.sv",
-      "build/eco_src/rtl/lec_reset_sync.sv",
-      "build/eco_src/rtl/lec_top.sv",
-      "build/eco_src/rtl/lec_top_axi_slave.sv",
-      "build/eco_src/rtl/lec_top_broadcast.sv",
-      "build/eco_src/rtl/lec_top_bus_master.sv",
-      "build/eco_src/rtl/lec_top_dealer.sv",
-      "build/eco_src/rtl/lec_top_ingress.sv",
-      "build/eco_src/rtl/lec_top_irq.sv",
-      "build/eco_src/rtl/lec_top_queue.sv",
-      "build/eco_src/rtl/lec_top_registers.sv",
-      "build/eco_src/tb/cells/ICGx1_ASAP7_75t_R.sv",
-      "build/eco_src/model/lec_model_pkg.sv",
-      "build/eco_src/tb/lec_tb_pkg.sv",
-      "build/eco_src/tb/lec_tb.sv"
+      "build/grade_src/rtl/lec_lane.sv",
+      "build/grade_src/rtl/lec_lane_address.sv",
+      "build/grade_src/rtl/lec_lane_bias.sv",
+      "build/grade_src/rtl/lec_lane_buffer.sv",
+      "build/grade_src/rtl/lec_lane_conflict.sv",
+      "build/grade_src/rtl/lec_lane_edge.sv",
+      "build/grade_src/rtl/lec_lane_input.sv",
+      "build/grade_src/rtl/lec_lane_interpolate.sv",
+      "build/grade_src/rtl/lec_lane_limit.sv",
+      "build/grade_src/rtl/lec_lane_maps.sv",
+      "build/grade_src/rtl/lec_lane_output.sv",
+      "build/grade_src/rtl/lec_lane_registers.sv",
+      "build/grade_src/rtl/lec_lane_split.sv",
+      "build/grade_src/rtl/lec_lane_table.sv",
+      "build/grade_src/rtl/lec_ram_64x28.sv",
+      "build/grade_src/rtl/lec_reset_sync.sv",
+      "build/grade_src/rtl/lec_top.sv",
+      "build/grade_src/rtl/lec_top_axi_slave.sv",
+      "build/grade_src/rtl/lec_top_broadcast.sv",
+      "build/grade_src/rtl/lec_top_bus_master.sv",
+      "build/grade_src/rtl/lec_top_dealer.sv",
+      "build/grade_src/rtl/lec_top_ingress.sv",
+      "build/grade_src/rtl/lec_top_irq.sv",
+      "build/grade_src/rtl/lec_top_queue.sv",
+      "build/grade_src/rtl/lec_top_registers.sv",
+      "build/grade_src/tb/cells/ICGx1_ASAP7_75t_R.sv",
+      "build/grade_src/model/lec_model_pkg.sv",
+      "build/grade_src/tb/lec_tb_pkg.sv",
+      "build/grade_src/tb/lec_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_density",
@@ -80,7 +80,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco_src/model/lec_model_pkg.sv",
+  "model": "build/grade_src/model/lec_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeram_256x64"

@@ -48,12 +48,37 @@ report_corner_timing eco_start
 remove_fillers
 global_route -start_incremental
 
+# Synthesis names a register after its RTL name and the kind of flop that it
+# inferred, so a register whose reset or enable the change alters comes back
+# under a new suffix. It is found in the layout by its RTL name.
+proc rtl_name {name} {
+  return [regsub {\$_[A-Z0-9]+(_[A-Z0-9]+)*_$} [string map {\\ ""} $name] ""]
+}
+set layout_registers [dict create]
+foreach inst [$block getInsts] {
+  if {[sequential [[$inst getMaster] getName]]} {
+    dict lappend layout_registers [rtl_name [$inst getName]] $inst
+  }
+}
+proc find_register {name} {
+  global block layout_registers
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  set key [rtl_name $name]
+  if {[dict exists $layout_registers $key] && [llength [dict get $layout_registers $key]] == 1} {
+    return [lindex [dict get $layout_registers $key] 0]
+  }
+  return NULL
+}
+
 # nets of the cone: leaves are found in the layout, the rest are new
 set net_map [dict create]
 set new_registers {}
 foreach entry $cone_registers {
   lassign $entry name master pins siblings
-  if {[$block findInst $name] eq "NULL"} {
+  if {[find_register $name] eq "NULL"} {
     lappend new_registers $name
   }
 }
@@ -64,7 +89,7 @@ foreach entry $cone_leaves {
       if {$first in $new_registers} {
         continue
       }
-      set inst [$block findInst $first]
+      set inst [find_register $first]
       if {$inst eq "NULL"} {
         error "eco: register $first is not in the layout"
       }
@@ -112,7 +137,7 @@ set old_data_nets {}
 set stitched {}
 foreach entry $cone_registers {
   lassign $entry name master pins siblings
-  set inst [$block findInst $name]
+  set inst [find_register $name]
   if {$inst eq "NULL"} {
     regexp {^DFFHQNx([123])_ASAP7_75t_(R|L)$} $master -> size flavour
     # brackets escaped as in the names that the netlist reader gave the others
@@ -120,7 +145,7 @@ foreach entry $cone_registers {
       [string map {[ \\[ ] \\]} $name]]
     set sibling NULL
     foreach candidate $siblings {
-      set sibling [$block findInst $candidate]
+      set sibling [find_register $candidate]
       if {$sibling ne "NULL"} {
         break
       }
@@ -142,7 +167,7 @@ foreach entry $cone_registers {
 }
 
 # the new flops join the chain behind the first changed register
-set anchor [$block findInst [lindex [lindex $cone_registers 0] 0]]
+set anchor [find_register [lindex [lindex $cone_registers 0] 0]]
 set net [[$anchor findITerm QN] getNet]
 set next NULL
 foreach iterm [$net getITerms] {
@@ -315,7 +340,30 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $held]
+
+# Unchanged nets keep their routes. Their wires are only estimated here, and
+# on the estimates the long ones at the top look as if they needed buffers.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set changed 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+      set changed 1
+      break
+    }
+  }
+  if {!$changed} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 repair_design
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 # small margins, so that only what the change breaks is repaired and the
 # thin hold margins of the signed-off layout are left alone
@@ -325,7 +373,12 @@ if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
   source $::env(ECO_HOOK)
 }
 repair_timing -setup -setup_margin 5 {*}$eco_setup_options
-repair_timing -hold -hold_margin 2 {*}$eco_hold_options
+
+# a level that repairs hold only on its extracted routes (the top) does so
+# after this stage
+if {$hold_margin_late >= 0} {
+  repair_timing -hold -hold_margin 2 {*}$eco_hold_options
+}
 unset_dont_touch [get_cells $held]
 hold_unchanged 1
 detailed_placement

@@ -1,12 +1,24 @@
 include = "signoff/lec_top.limits.toml"
 design = "designs/lec_top_eco.json"
 
-# The late change leaves the top's layout as it was signed off: make copies
-# its database here and merges its GDS again with the changed lane.
+# the ECO on the signed-off top: the AXI slave answers a table write that a
+# core reset meets as the lanes leave it
 [files]
-synth = "build/lec_top/1_synth.v"
+synth = "build/lec_top_eco/1_synth.v"
 def = "build/lec_top_eco/final.def"
 gds = "build/lec_top_eco/final.gds"
+
+[frozen]
+start = "build/lec_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_axi_slave.taken*"]
+reason = "an ECO on the routed top, which keeps its outline, pins, partitions and clock tree; the slave's one new flop is a new sink on the AXI clock's tree"
+
+# fewer than 5% of the top's cells may be added, removed, resized or moved
+[[goal]]
+figure = "eco_touched_share"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+max = 0.05
 
 [[mode]]
 name = "func"
