@@ -268,7 +268,10 @@ returns the core registers to their reset values and lowers ``pass1_ready``,
 for the 128-cycle clear of the accumulation banks. The AXI domain keeps
 running, and an access that reaches the core during the reset completes with
 SLVERR and changes nothing. Software can therefore read the top's ID register
-until it completes with OKAY. An AXI reset alone clears the AXI slave and
+until it completes with OKAY. A table write that the core had taken before
+the reset is done in all four lanes and completes with OKAY, and one that the
+reset stopped completes with SLVERR and changes no lane, so the response
+tells software which of the two happened. An AXI reset alone clears the AXI slave and
 leaves the core running with its registers unchanged. An access that the core
 had already taken completes there, but its response is lost.
 

@@ -178,7 +178,10 @@ offset  name        type  reset       fields
 0x008   STATUS      RO    0           1:0 tiles available, 2 a stripe is
                                       released and its last beat is not
                                       yet dealt
-0x00C   IRQ_STATUS  W1C   0           0 tile sent, 1 stripe released,
+0x00C   IRQ_STATUS  W1C   0           0 tile sent (set one cycle after
+                                      the dealer counts the tile
+                                      available, six cycles after
+                                      ``map_done``), 1 stripe released,
                                       2 pass-2 stripe taken
 0x010   IRQ_ENABLE  RW    0           2:0 enables of IRQ_STATUS
 0x014   STRIPES     RO    0           pass-2 stripes taken (``last`` beats)
@@ -242,7 +245,8 @@ offset  name        type  reset       fields
 
 A read of TABLE[i] in a lane's window returns that lane's entry. A write to
 TABLE[i] in any lane's window is sent to all four lanes at once, so their
-tables stay equal. The table is not cleared by a reset.
+tables stay equal, also when a core reset meets the write (*Where requests
+meet*). The table is not cleared by a reset.
 
 In the lane after the late change, a write to TABLE[63] also loads bits 7:0
 into the lane's edge-bias limit L, which a core reset sets to 255 (no limit).
@@ -295,7 +299,13 @@ core reset with shots in flight                shots in flight and buffered
                                                shots are lost; no port takes
                                                or offers a transfer until the
                                                reset ends
-core reset with an AXI access pending          the access completes with
+core reset with a TABLE write pending          done in all four lanes and
+                                               answered OKAY when the reset
+                                               takes effect after the core
+                                               has taken the write; else
+                                               answered SLVERR, and no lane
+                                               changes
+core reset with another AXI access pending     the access completes with
                                                SLVERR and changes nothing
 AXI reset with an access in the core           the access completes in the
                                                core; its response is lost
@@ -307,6 +317,12 @@ first cycle after a reset ends                 a transfer offered then is
 
 An access arrives when the slave takes it: a read with its address, a write
 with the first of its address and data.
+
+The core takes a write on the third rising edge of ``clk`` after the
+``axi_clk`` edge on which the slave holds both its address and data, when it
+has finished the access before. A core reset that takes effect on that edge
+or earlier therefore makes a TABLE write complete with SLVERR, and one that
+takes effect on a later edge lets it complete with OKAY.
 
 Programming
 -----------

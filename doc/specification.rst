@@ -344,6 +344,9 @@ A core reset alone (``rst_n``):
   software must write the table after power-up;
 - leaves the AXI domain running. An access that reaches the register-bus
   master while the core is in reset completes with SLVERR and changes nothing.
+  So does an access that the master has taken when the reset takes effect,
+  since the reset clears whatever it wrote, except a write of the CD table:
+  once taken, it is done in all four lanes, and completes with OKAY.
 
 An AXI reset alone (``axi_rst_n``) clears the AXI slave. No AXI channel is
 ready while it lasts and ``irq`` is low. The core keeps running with its
@@ -397,6 +400,15 @@ the lane's banks at the end of T + 3, four cycles in all against the bound of
 five. The AXI4-Lite slave on ``axi_clk`` hands each access to the register-bus
 master on ``clk``, which reaches the top's own registers and, through ``rb_``,
 every partition.
+
+The master sends a table write to all four lanes in one cycle, and each lane
+takes it into its table in a cycle of its own, when no shot reads the table.
+The lanes' register-bus port registers and table requests are not reset, and
+a table access that a lane holds is done during a core reset, when no shot
+reads the table. A table write that the master has sent therefore reaches
+every lane's table even when a core reset follows. The AXI slave notes that
+the master has taken its access, and answers such a write with OKAY when the
+core reset comes before the master's acknowledge.
 
 Lane
 ~~~~
