@@ -11,7 +11,11 @@ of the 1.1 GHz grade's plan, given only the requirements, the plan and the
 figures of run record 08, and DR-27 from the grade's targets check. Rows
 DR-28 to DR-37 come from a review of the plan for revision 1.2 of the grade,
 given only its requirements, the plan (*Timing budgets* and *Floorplan and
-power grid*, sections on the revision) and the figures of run record 11.
+power grid*, sections on the revision) and the figures of run record 11. Row
+DR-48 is the fault of table writes against a core reset, and rows DR-49 to
+DR-53 come from a review of its fix, given only the requirements, the
+specification's sections on resets and on the top, the interface reference
+and the patch.
 
 ======  ==========  ============================================  ============================================  ============================
 id      sever
@@ -212,11 +216,10 @@ DR-37   low         The layout's cell list bars xp33 cells for    The rule is th
                     OAI222xp33.                                   reach it at 10.5 fF or more. FILLERxp5 is a
                                                                   filler, freed so that the finishing step may
                                                                   use it.
-DR-38   high (as    A LIMIT access while the core is in reset     The hit includes the port's valid flop,       run limit (the read-back's
-        raised, no  was taken to complete with OKAY, since the    which a core reset clears, and the change     accesses in reset, RTL and
-        change)     word hit clears the error term.               can only clear the error bit, never set it;   gate level); sign-off equiv
-                                                                  in reset the top answers every core-domain
-                                                                  access with SLVERR itself.
+DR-38   high (as    A LIMIT access while the core is in reset     The change can only clear the error bit,      run limit (the read-back's
+        raised, no  was taken to complete with OKAY, since the    never set it, and in reset the top answers    accesses in reset, RTL and
+        change)     word hit clears the error term.               every core-domain access with SLVERR itself,  gate level); sign-off equiv
+                                                                  whatever the lane's port holds.
 DR-39   high (as    Only the hold select was taken to move to     Each hold splice moves both pins of the hold  sign-off equiv and gatesim
         raised, no  the new gate, so a read of LIMIT would        term, the hold select and the register's      of lec_lane_1100_metal_eco
         change)     return the old value ANDed with the bound.    value; the gate list now says so.             (run 13)
@@ -253,4 +256,30 @@ DR-47   medium      The change's setup loss on paths that it      Traced to coup
                     moving their wires, and holding every other   on the paths that lost slack. Holding every   layout (run 14)
                     wire was not tried.                           other wire lengthened the new nets and lost
                                                                   more (-34.5 against -3.1 ps in the flow).
+DR-48   high        A TABLE write met by a core reset left the    The lanes' port register, table request and   run core_reset (reset sweep)
+                    lanes' tables unequal, or was answered        pending access outlive the reset, so a write
+                    SLVERR over a changed table: each lane took   that the master has sent is done in all four
+                    the write in a cycle of its own, the reset    lanes, and the slave answers it OKAY once
+                    cleared the pending accesses, and the slave   the core has taken it.
+                    answered SLVERR at once.
+DR-49   medium      A TABLE[63] write answered OKAY over a core   Documented in both; software writes           run core_reset (entry 63
+                    reset leaves the limit register at no limit,  TABLE[63] again after every core reset, as    trials and the stripes after
+                    which the LIMIT row of the interface          before.                                       them)
+                    reference and the integration notes did not
+                    say.
+DR-50   medium      The sweep compared the response only with     Each trial checks the response against the    run core_reset
+                    the lanes, so a slave that answered OKAY to   specification's edges; GRID writes, the
+                    any access taken before the reset passed it.  shortest reset and both resets together were
+                                                                  added.
+DR-51   low         The edge on which the core takes a write was  Counted from the edge that takes the later    run core_reset (resets from
+                    counted from the edge that holds both         of the two, with the outcome given by the     ten cycles before the write)
+                    address and data, and a reset that ends near  reset being in effect on any of three edges.
+                    the write was not covered.
+DR-52   low         The lanes' register-bus port takes a          Stated in the specification as the one such   run core_reset
+                    transfer on the edge on which a core reset    port; only a table write acts on it, since
+                    takes effect, against the rule that no port   the table is the one store that a core reset
+                    takes a transfer in reset, and the documents  does not clear.
+                    did not say so.
+DR-53   low         DR-38 rested on the lane port's valid flop,   DR-38 now rests on the top's own SLVERR       run limit
+                    which no longer has a reset.                  during a core reset.
 ======  ==========  ============================================  ============================================  ============================

@@ -271,7 +271,9 @@ SLVERR and changes nothing. Software can therefore read the top's ID register
 until it completes with OKAY. A table write that the core had taken before
 the reset is done in all four lanes and completes with OKAY, and one that the
 reset stopped completes with SLVERR and changes no lane, so the response
-tells software which of the two happened. An AXI reset alone clears the AXI slave and
+tells software which of the two happened. The edge-bias limit holds no limit
+after the reset in both cases, so TABLE[63] is written again, as after every
+core reset. An AXI reset alone clears the AXI slave and
 leaves the core running with its registers unchanged. An access that the core
 had already taken completes there, but its response is lost.
 

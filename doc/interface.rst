@@ -284,7 +284,9 @@ the late change)                               shots in flight; write it only
 read of LIMIT after a write of TABLE[63]       the read returns the new
 (release 1.3)                                  bounds, since the write
                                                completes after the limit
-                                               register has taken them
+                                               register has taken them; after
+                                               a core reset that met the
+                                               write, it returns 0x0000807F
 read of LIMIT in the first cycle after a core  returns 0x0000807F; TABLE[63]
 reset ends (release 1.3)                       keeps its entry
 broadcast into a half against a flip of it     cannot occur: a tile is sent
@@ -299,12 +301,16 @@ core reset with shots in flight                shots in flight and buffered
                                                shots are lost; no port takes
                                                or offers a transfer until the
                                                reset ends
-core reset with a TABLE write pending          done in all four lanes and
-                                               answered OKAY when the reset
-                                               takes effect after the core
-                                               has taken the write; else
-                                               answered SLVERR, and no lane
-                                               changes
+core reset with a TABLE write pending          answered SLVERR, and no lane
+                                               changes, when the reset is in
+                                               effect on any of the three clk
+                                               edges up to the one on which
+                                               the core takes the write; else
+                                               done in all four lanes and
+                                               answered OKAY. After a
+                                               TABLE[63] write the limit
+                                               register holds no limit either
+                                               way
 core reset with another AXI access pending     the access completes with
                                                SLVERR and changes nothing
 AXI reset with an access in the core           the access completes in the
@@ -319,10 +325,10 @@ An access arrives when the slave takes it: a read with its address, a write
 with the first of its address and data.
 
 The core takes a write on the third rising edge of ``clk`` after the
-``axi_clk`` edge on which the slave holds both its address and data, when it
-has finished the access before. A core reset that takes effect on that edge
-or earlier therefore makes a TABLE write complete with SLVERR, and one that
-takes effect on a later edge lets it complete with OKAY.
+``axi_clk`` edge that takes the later of its address and data, when it has
+finished the access before. A core reset is in effect on the edges on which
+it resets the core's flops, from the third rising edge of ``clk`` after
+``rst_n`` falls to the fourth after it rises.
 
 Programming
 -----------

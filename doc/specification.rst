@@ -408,7 +408,11 @@ a table access that a lane holds is done during a core reset, when no shot
 reads the table. A table write that the master has sent therefore reaches
 every lane's table even when a core reset follows. The AXI slave notes that
 the master has taken its access, and answers such a write with OKAY when the
-core reset comes before the master's acknowledge.
+core reset comes before the master's acknowledge. The lanes' register-bus
+port is thus the one port that takes a transfer on the edge on which a core
+reset takes effect, and only a table write acts on it then, since the table
+is the one store that a core reset does not clear. A request that a lane
+takes in reset gets no answer, as the master is in reset too.
 
 Lane
 ~~~~
