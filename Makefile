@@ -313,6 +313,35 @@ include handoff.mk
 include hold.mk
 include leakage.mk
 
+# The worst paths between clk and axi_clk in both directions at each corner, and
+# again with the axi_clk port moved by each offset, from a routed top with its
+# partitions' views; by default the netlist and extraction of the top's
+# sign-off run, or CROSSING_SPEF for a layout's own.
+CROSSING_DIR ?= $(BUILD)/crossing
+CROSSING_TOP ?= $(BUILD)/signoff/lec_top
+CROSSING_LANE ?= $(BUILD)/lec_lane
+CROSSING_NETLIST ?= $(CROSSING_TOP)/layout/final.v
+CROSSING_SPEF ?=
+CROSSING_OFFSETS ?= 0 -10 10
+crossing_spef = $(or $(CROSSING_SPEF),$(CROSSING_TOP)/parasitics/$(1).spef)
+
+.PHONY: crossing
+crossing: crossing-SS crossing-TT crossing-FF
+	@awk -F '\t' '$$2 == 0 { late = ($$3 == "clk") == ($$5 == "hold"); \
+	  if (late && (!seen_late || $$6 < least_late)) { least_late = $$6; seen_late = 1 } \
+	  if (!late && (!seen_early || $$6 < least_early)) { least_early = $$6; seen_early = 1 } } \
+	  END { if (!seen_late || !seen_early) { print "crossing: no paths read"; exit 1 } \
+	    printf "crossing: axi_clk may reach its port up to %.1f ps after clk and %.1f ps before it\n", least_late, least_early }' \
+	  $(foreach corner,SS TT FF,$(CROSSING_DIR)/$(corner).tsv) | tee $(CROSSING_DIR)/offset.txt
+
+crossing-%:
+	@mkdir -p $(CROSSING_DIR)
+	CORNER=$* REPORT=$(CROSSING_DIR)/$*.tsv OFFSETS="$(CROSSING_OFFSETS)" SDC_FILE=constraints/lec_top_func.sdc \
+	LIB_FILES="$(call cell_libs,$*) $(MACRO_LIBS) $(CROSSING_LANE)/views/lec_lane_$*.lib $(BUILD)/lec_density/views/lec_density_$*.lib" \
+	NETLIST_FILE=$(CROSSING_NETLIST) SPEF_FILE=$(call crossing_spef,$*) TIMING_HOOK=tools/timing_hook.tcl \
+	$(call layout,flow/crossing.tcl,$(CROSSING_DIR)/$*.log)
+	@cat $(CROSSING_DIR)/$*.tsv
+
 # the project's own checks of what the sign-off command does not measure,
 # and each of them on a spoiled input
 # Release 1.3's change in metal (metal_eco.mk and its checks in
