@@ -39,18 +39,18 @@ lec_lane,synth_cells,15982
 lec_lane,timed_endpoints,15802
 lec_lane,wire_length_um,102315
 lec_lane_1100,bench_pass2_shots_per_kcycle,3876
-lec_lane_1100,cell_area_um2,2781.06
+lec_lane_1100,cell_area_um2,2774.36
 lec_lane_1100,core_area_um2,10013
 lec_lane_1100,die_area_um2,10573.4
 lec_lane_1100,excepted_endpoints,0
 lec_lane_1100,exceptions,2
-lec_lane_1100,hold_slack_ns,0.008516
+lec_lane_1100,hold_slack_ns,0.011044
 lec_lane_1100,period_ns,0.909
-lec_lane_1100,power_mw,41.5867
-lec_lane_1100,setup_slack_ns,0.038029
-lec_lane_1100,synth_cells,16574
+lec_lane_1100,power_mw,41.6109
+lec_lane_1100,setup_slack_ns,0.029658
+lec_lane_1100,synth_cells,16526
 lec_lane_1100,timed_endpoints,15862
-lec_lane_1100,wire_length_um,105209
+lec_lane_1100,wire_length_um,105302
 lec_lane_1100_metal_eco,bench_pass2_shots_per_kcycle,3876
 lec_lane_1100_metal_eco,cell_area_um2,2781.06
 lec_lane_1100_metal_eco,core_area_um2,10013
@@ -69,19 +69,19 @@ lec_lane_1100_metal_eco,synth_cells,16692
 lec_lane_1100_metal_eco,timed_endpoints,15862
 lec_lane_1100_metal_eco,wire_length_um,107648
 lec_lane_eco,bench_pass2_shots_per_kcycle,3876
-lec_lane_eco,cell_area_um2,2882.09
+lec_lane_eco,cell_area_um2,2880.83
 lec_lane_eco,core_area_um2,10013
 lec_lane_eco,die_area_um2,10573.4
-lec_lane_eco,eco_touched_share,0.0313311
+lec_lane_eco,eco_touched_share,0.0311413
 lec_lane_eco,excepted_endpoints,0
 lec_lane_eco,exceptions,2
-lec_lane_eco,hold_slack_ns,0.00717
+lec_lane_eco,hold_slack_ns,0.006918
 lec_lane_eco,period_ns,1
-lec_lane_eco,power_mw,38.14
-lec_lane_eco,setup_slack_ns,0.025092
-lec_lane_eco,synth_cells,16060
+lec_lane_eco,power_mw,38.1347
+lec_lane_eco,setup_slack_ns,0.052431
+lec_lane_eco,synth_cells,15863
 lec_lane_eco,timed_endpoints,15862
-lec_lane_eco,wire_length_um,104652
+lec_lane_eco,wire_length_um,104533
 lec_top,bench_pass2_shots_per_kcycle,3876
 lec_top,cell_area_um2,3727.67
 lec_top,core_area_um2,68172.6
