@@ -128,16 +128,17 @@ lec_top_1100_metal_eco,synth_cells,18002
 lec_top_1100_metal_eco,timed_endpoints,18860
 lec_top_1100_metal_eco,wire_length_um,197549
 lec_top_eco,bench_pass2_shots_per_kcycle,3876
-lec_top_eco,cell_area_um2,3727.67
+lec_top_eco,cell_area_um2,3734.05
 lec_top_eco,core_area_um2,68172.6
 lec_top_eco,die_area_um2,69315.7
+lec_top_eco,eco_touched_share,0.00301593
 lec_top_eco,excepted_endpoints,16
 lec_top_eco,exceptions,6
-lec_top_eco,hold_slack_ns,0.003234
+lec_top_eco,hold_slack_ns,0.003844
 lec_top_eco,max_delays_ns,3
 lec_top_eco,period_ns,1
-lec_top_eco,power_mw,197.296
-lec_top_eco,setup_slack_ns,0.052568
-lec_top_eco,synth_cells,18161
-lec_top_eco,timed_endpoints,18860
-lec_top_eco,wire_length_um,199440
+lec_top_eco,power_mw,197.277
+lec_top_eco,setup_slack_ns,0.052523
+lec_top_eco,synth_cells,17985
+lec_top_eco,timed_endpoints,18864
+lec_top_eco,wire_length_um,199829
