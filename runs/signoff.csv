@@ -97,19 +97,19 @@ lec_top,synth_cells,18161
 lec_top,timed_endpoints,18860
 lec_top,wire_length_um,199440
 lec_top_1100,bench_pass2_shots_per_kcycle,3876
-lec_top_1100,cell_area_um2,3542.95
+lec_top_1100,cell_area_um2,3579.13
 lec_top_1100,core_area_um2,68172.6
 lec_top_1100,die_area_um2,69315.7
 lec_top_1100,excepted_endpoints,16
 lec_top_1100,exceptions,6
-lec_top_1100,hold_slack_ns,0.006679
+lec_top_1100,hold_slack_ns,0.005693
 lec_top_1100,max_delays_ns,2.727
 lec_top_1100,period_ns,0.909
-lec_top_1100,power_mw,214.404
-lec_top_1100,setup_slack_ns,0.027807
-lec_top_1100,synth_cells,18002
-lec_top_1100,timed_endpoints,18860
-lec_top_1100,wire_length_um,197549
+lec_top_1100,power_mw,214.666
+lec_top_1100,setup_slack_ns,0.046994
+lec_top_1100,synth_cells,18042
+lec_top_1100,timed_endpoints,18864
+lec_top_1100,wire_length_um,201262
 lec_top_1100_metal_eco,bench_pass2_shots_per_kcycle,3876
 lec_top_1100_metal_eco,cell_area_um2,3542.95
 lec_top_1100_metal_eco,core_area_um2,68172.6
