@@ -552,6 +552,10 @@ Layout cells
 Release 1.3: the LIMIT register in metal
 ----------------------------------------
 
+This section describes release 1.3 (commit de4cd5b). From release 1.4 the
+grade is laid out afresh with the LIMIT register's patch, and the change in
+metal is no longer built.
+
 Release 1.3 adds the lane's read-only LIMIT register (*Ratonel-LEC interface
 reference*, lane registers) as a change in the routing layers alone on the
 grade's routed lane of release 1.2. No cell is added, removed, moved or

@@ -162,32 +162,49 @@ axi_clk    north, x 74.556 um  2.0 ns    10.0 ns  clk divided by two outside the
 =========  ==================  ========  =======  ===============================
 
 ``axi_clk`` is divided from ``clk`` outside the block, and each rising edge
-of ``axi_clk`` at its port must coincide with a rising edge of ``clk`` at its
-port. The constraints define both clocks on their ports with rising edges at
-0 and time the paths between the domains (the request and acknowledge
-handshake between the AXI slave and the register-bus master) against the
-1,000 ps between the nearest rising edges. The divided clock must therefore
-be neither inverted nor shifted by half a ``clk`` period.
+of ``axi_clk`` at its port must come within the offsets below of a rising
+edge of ``clk`` at its port. The constraints define both clocks on their
+ports with rising edges at 0 and time the paths between the domains (the
+request and acknowledge handshake between the AXI slave and the register-bus
+master) against the 1,000 ps between the nearest rising edges. The divided
+clock must therefore be neither inverted nor shifted by half a ``clk``
+period.
 
-The sign-off run timed the two clocks with no offset between their ports. Its
-table of endpoint slacks gives the worst path into each register, and these
-are the thinnest of the paths that it lists between the clocks:
+The sign-off runs time the two clocks with no offset between their ports.
+These are the worst register-to-register paths between the clocks, from the
+top's sign-off run of release 1.0 and of the grade's release 1.4 (run 15,
+``make crossing``):
 
-==============  ===========  ==========  ==================================================
-paths           setup at SS  hold at FF  hold path
-==============  ===========  ==========  ==================================================
-clk to axi_clk  +415.8 ps    +18.4 ps    ``u_bus_master.response_rdata[30]`` to
-                                         ``u_axi_slave.s_axi_rdata[30]``
-axi_clk to clk  +344.8 ps    +16.3 ps    ``u_axi_slave.request_wdata[23]`` to
-                                         ``u_bus_master.rb_wdata[23]``
-==============  ===========  ==========  ==================================================
+==============  ===========  ==========  ===========  ==========
+paths           release 1.0              grade, release 1.4
+--------------  -----------------------  -----------------------
+\               setup at SS  hold at FF  setup at SS  hold at FF
+==============  ===========  ==========  ===========  ==========
+clk to axi_clk  +415.9 ps    +18.4 ps    +211.8 ps    +21.3 ps
+axi_clk to clk  +344.6 ps    +16.4 ps    +134.7 ps    +13.4 ps
+==============  ===========  ==========  ===========  ==========
 
-An ``axi_clk`` edge that reaches its port after the ``clk`` edge takes the
-offset out of the hold slack of the paths from ``clk`` into ``axi_clk``, and
-an earlier edge out of the hold slack of the paths back. No offset has been
-timed. A crossing path into a register whose worst path stays inside one
-clock is not listed, so these slacks are the most that an offset could take,
-not an allowance.
+An ``axi_clk`` edge that reaches its port some picoseconds after the ``clk``
+edge takes them from the hold slack of the paths from ``clk`` into
+``axi_clk`` and from the setup slack of the paths back, and an earlier edge
+from the other two. ``make crossing`` times every such path again with the
+``axi_clk`` port moved by 10 ps either way and finds each slack moved by
+exactly that. The least slack of each side over SS, TT and FF is therefore
+the offset that a release tolerates:
+
+=================================  ==================  ==================  ==========================================
+release                            ``axi_clk`` late    ``axi_clk`` early   timed on
+                                   by at most          by at most
+=================================  ==================  ==================  ==========================================
+1.0                                18.4 ps             16.4 ps             the top's sign-off run (run 15, the
+                                                                           layout of run 07)
+1.1, grade                         10.7 ps             8.5 ps              the layout's own extraction, built again
+                                                                           from commit a6a24a1
+1.2 and 1.3, grade                 12.4 ps             23.0 ps             the layout's own extraction, built again
+                                                                           from commit de4cd5b (1.3 keeps 1.2's top)
+1.4, after the late change         18.2 ps             16.4 ps             the top's sign-off run (run 15)
+1.4, grade                         21.3 ps             13.4 ps             the top's sign-off run (run 15)
+=================================  ==================  ==================  ==========================================
 
 Inside the block the ``axi_clk`` tree is delayed at its root by a chain of
 buffers, which brings its arrival at the AXI slave near that of ``clk`` at
@@ -639,6 +656,9 @@ hatched blocks, the clusters red, each circle 20 um).
 Release 1.3 of the grade: LIMIT in metal
 ----------------------------------------
 
+This section describes release 1.3 (commit de4cd5b), which release 1.4
+replaces (below).
+
 Release 1.3 adds the lane's read-only register LIMIT at offset 0x028, which
 returns the edge-bias bounds in effect (*Ratonel-LEC interface reference*,
 lane registers). It is a change of release 1.2's lane in the routing layers
@@ -678,3 +698,37 @@ What stays as at release 1.2: the abstracts of the lane and the top
 (outline, pins and supply pins), the port budgets, the cells and their
 places, the fill, the clock trees and scan chains, and the rest of the
 function.
+
+Release 1.4: table writes against a core reset
+----------------------------------------------
+
+Release 1.4 mends a fault of every earlier release: a TABLE write that a core
+reset met could leave the four lanes' tables unequal, or complete with SLVERR
+over a changed table. A TABLE write is now done in all four lanes and
+completes with OKAY once the core has taken it, and completes with SLVERR and
+changes no lane when the reset comes earlier (*Ratonel-LEC interface
+reference*, Where requests meet). Software that writes the table only after
+power-up and reads SLVERR as "nothing changed" is right in every case.
+
+Both designs carry the fix:
+
+- the 1.0 GHz design after the late change takes it in its ECOs. The lane's
+  ECO applies the limit patch and the fix together to release 1.0's routed
+  lane (423 cells added, 168 removed and 9 moved, 3.11% of 19,267), and the
+  top has an ECO of its own on release 1.0's routed top (81 cells added and
+  one removed, 0.30% of 27,189). Both keep their outlines, pins, partitions
+  and clock trees (the sign-off frozen check), so the abstracts are
+  release 1.0's; the masks of the lane and of the top's own cells differ.
+  The lane after the change has +52.4 ps of setup at SS and +6.9 ps of hold
+  at FF, the top +52.5 and +3.8 ps (run 15);
+- the 1.1 GHz grade is laid out afresh from the three patches, so every mask
+  of its lane and top differs from release 1.3's; the density partition's
+  layout is release 1.2's. Its outline and signal pins are release 1.0's, as
+  before. The lane has +29.7 ps of setup and +11.0 ps of hold, the density
+  partition +43.6 and +13.6 ps, the top +47.0 and +5.7 ps (run 15).
+
+The hand-off holds the 1.0 GHz design in ``build/handoff/signed`` and
+``build/handoff/eco`` and the grade in ``build/handoff/grade_1100/signed``,
+each with its manifest (``make handoff``, ``make GRADE=1100 handoff``). The
+offsets between the clock ports that each design tolerates are in the table
+of section Clocks.

@@ -476,7 +476,8 @@ and the read data enters each of the 15 read-data registers on the hold side
 of its data gate, since the load side carries the register bus's longest
 paths. The floorplan and timing budgets give the change's cells and paths
 (*Floorplan and power grid*, *Timing budgets*, each in its section on the
-change).
+change). From release 1.4 the grade is laid out afresh with this patch and
+the fix of table writes, and the change in metal is no longer built.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -303,6 +303,10 @@ partition. Hold repair then took 581, 1,022 and 35 hold buffers, against
 Release 1.3: the LIMIT register in metal
 ----------------------------------------
 
+This section describes release 1.3 (commit de4cd5b). From release 1.4 the
+grade is laid out afresh with the LIMIT register's patch, and the change in
+metal is no longer built.
+
 The change adds three kinds of path to the lane, all inside the core clock
 and all between registers of the lane or into its register port's outputs.
 None crosses the lane's edge, so the partition's port budgets stay as they
