@@ -8,9 +8,10 @@ spares_lefs_lec_top = $(PARTITION_LEFS)
 # the lane after the metal-only change, held to the routed lane it started from
 SPARES_CHANGED = $(BUILD)/lec_lane_metal_eco
 SPARES_BASE = $(BUILD)/lec_lane
-# check-spares takes the changed lane when its folder exists; with
-# SPARES_METAL_ECO=yes it takes it always, and a missing folder fails
-SPARES_METAL_ECO ?= $(if $(wildcard $(SPARES_CHANGED)),yes,no)
+# release 1.3's change is no longer built, so check-spares takes it only
+# with SPARES_METAL_ECO=yes (its own checks at that release's commit), and a
+# missing folder then fails
+SPARES_METAL_ECO ?= no
 ifeq ($(filter yes no,$(SPARES_METAL_ECO)),)
 $(error SPARES_METAL_ECO is yes or no, not '$(SPARES_METAL_ECO)')
 endif
