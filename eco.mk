@@ -175,9 +175,9 @@ signoff-eco:
 	$(MAKE) signoff-lec_lane_eco
 	$(MAKE) signoff-lec_top_eco
 
-# pictures of the changed lane, and one of the cells that the ECO added
+# pictures of the changed lane and top, and of the cells that each ECO added
 # (red) or moved (orange)
-picture-eco: $(ECO_LANE)/final.def
+picture-eco: $(ECO_LANE)/final.def $(ECO_TOP)/final.def
 	@mkdir -p $(BUILD)/pictures
 	@for kind in place route; do \
 	  image=$(BUILD)/pictures/lec_lane_eco_$$kind.png; \
@@ -189,3 +189,10 @@ picture-eco: $(ECO_LANE)/final.def
 	python3 flow/eco_picture.py --def $< --start $(BUILD)/lec_lane/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --out $(BUILD)/pictures/lec_lane_eco_changes.svg
 	convert $(BUILD)/pictures/lec_lane_eco_changes.svg -resize 900x -colors 8 $(BUILD)/pictures/lec_lane_eco_changes.png
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ECO_PARTITION_LEFS)" DEF_FILE=$(ECO_TOP)/final.def \
+	  IMAGE=$(BUILD)/pictures/lec_top_eco_route.png PICTURE=route QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/lec_top_eco_route.log 2>&1 \
+	  && [ -s $(BUILD)/pictures/lec_top_eco_route.png ] || { echo "picture lec_top_eco_route.png failed"; exit 1; }
+	python3 flow/eco_picture.py --def $(ECO_TOP)/final.def --start $(BUILD)/lec_top/final.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(ECO_PARTITION_LEFS) --out $(BUILD)/pictures/lec_top_eco_changes.svg
+	convert $(BUILD)/pictures/lec_top_eco_changes.svg -resize 900x -colors 8 $(BUILD)/pictures/lec_top_eco_changes.png
