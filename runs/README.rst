@@ -69,6 +69,15 @@ run   record                       level                    stage    setup WNS  
 14    14_release_1_3.rst           lec_top_1100             signoff  +27.8 ps    0          +6.7 ps   0         0         0    3,543 um2
 14    14_release_1_3.rst           lec_lane_1100_metal_eco  signoff  +28.3 ps    0          +8.9 ps   0         0         0    2,781 um2
 14    14_release_1_3.rst           lec_top_1100_metal_eco   signoff  +27.8 ps    0          +6.7 ps   0         0         0    3,543 um2
+15    15_release_1_4.rst           lec_top_eco              route    +45.0 ps    0          +4.7 ps   0         0         0    n/a
+15    15_release_1_4.rst           lec_lane                 signoff  +58.0 ps    0          +10.0 ps  0         0         0    2,853 um2
+15    15_release_1_4.rst           lec_density              signoff  +29.3 ps    0          +9.6 ps   0         0         0    2,743 um2
+15    15_release_1_4.rst           lec_top                  signoff  +51.0 ps    0          +3.2 ps   0         0         0    3,728 um2
+15    15_release_1_4.rst           lec_lane_eco             signoff  +52.4 ps    0          +6.9 ps   0         0         0    2,881 um2
+15    15_release_1_4.rst           lec_top_eco              signoff  +52.5 ps    0          +3.8 ps   0         0         0    3,734 um2
+15    15_release_1_4.rst           lec_lane_1100            signoff  +29.7 ps    0          +11.0 ps  0         0         0    2,774 um2
+15    15_release_1_4.rst           lec_density_1100         signoff  +43.6 ps    0          +13.6 ps  0         0         0    2,588 um2
+15    15_release_1_4.rst           lec_top_1100             signoff  +47.0 ps    0          +5.7 ps   0         0         0    3,579 um2
 ====  ===========================  =======================  =======  ==========  =========  ========  ========  ========  ===  =========
 
 Overflow is the global router's count of gcell edges over capacity after the
@@ -99,3 +108,7 @@ The route row of run 14 is the fifth layout of the change, with every other
 wire held, timed as run 13's; its sign-off rows are the clean ``make
 signoff`` of release 1.3 (commit 158a9c3), whose runs repeat the figures of
 runs 07, 11 and 13.
+The route row of run 15 is the first try of the top's ECO, whose repair on
+estimated wires added 586 cells; its sign-off rows are the clean ``make
+signoff`` of release 1.4 (commit a63eb00), whose runs of release 1.0's three
+levels repeat the figures of run 07 and whose grade is laid out afresh.
