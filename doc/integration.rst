@@ -285,14 +285,14 @@ returns the core registers to their reset values and lowers ``pass1_ready``,
 for the 128-cycle clear of the accumulation banks. The AXI domain keeps
 running, and an access that reaches the core during the reset completes with
 SLVERR and changes nothing. Software can therefore read the top's ID register
-until it completes with OKAY. A table write that the core had taken before
-the reset is done in all four lanes and completes with OKAY, and one that the
-reset stopped completes with SLVERR and changes no lane, so the response
-tells software which of the two happened. The edge-bias limit holds no limit
-after the reset in both cases, so TABLE[63] is written again, as after every
-core reset. An AXI reset alone clears the AXI slave and
-leaves the core running with its registers unchanged. An access that the core
-had already taken completes there, but its response is lost.
+until it completes with OKAY. From release 1.4, a table write that the core
+had taken before the reset is done in all four lanes and completes with OKAY,
+and one that the reset stopped completes with SLVERR and changes no lane, so
+the response tells software which of the two happened. The edge-bias limit
+holds no limit after the reset in both cases, so TABLE[63] is written again,
+as after every core reset. An AXI reset alone clears the AXI slave and leaves
+the core running with its registers unchanged. An access that the core had
+already taken completes there, but its response is lost.
 
 After each core reset, and before the next stripe, software must write:
 

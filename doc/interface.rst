@@ -245,8 +245,8 @@ offset  name        type  reset       fields
 
 A read of TABLE[i] in a lane's window returns that lane's entry. A write to
 TABLE[i] in any lane's window is sent to all four lanes at once, so their
-tables stay equal, also when a core reset meets the write (*Where requests
-meet*). The table is not cleared by a reset.
+tables stay equal, from release 1.4 also when a core reset meets the write
+(*Where requests meet*). The table is not cleared by a reset.
 
 In the lane after the late change, a write to TABLE[63] also loads bits 7:0
 into the lane's edge-bias limit L, which a core reset sets to 255 (no limit).
@@ -302,7 +302,7 @@ core reset with shots in flight                shots in flight and buffered
                                                or offers a transfer until the
                                                reset ends
 core reset with a TABLE write pending          answered SLVERR, and no lane
-                                               changes, when the reset is in
+(release 1.4)                                  changes, when the reset is in
                                                effect on any of the three clk
                                                edges up to the one on which
                                                the core takes the write; else

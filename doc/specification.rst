@@ -345,8 +345,9 @@ A core reset alone (``rst_n``):
 - leaves the AXI domain running. An access that reaches the register-bus
   master while the core is in reset completes with SLVERR and changes nothing.
   So does an access that the master has taken when the reset takes effect,
-  since the reset clears whatever it wrote, except a write of the CD table:
-  once taken, it is done in all four lanes, and completes with OKAY.
+  since the reset clears whatever it wrote, except, from release 1.4, a write
+  of the CD table: once taken, it is done in all four lanes, and completes
+  with OKAY.
 
 An AXI reset alone (``axi_rst_n``) clears the AXI slave. No AXI channel is
 ready while it lasts and ``irq`` is low. The core keeps running with its
@@ -403,16 +404,17 @@ every partition.
 
 The master sends a table write to all four lanes in one cycle, and each lane
 takes it into its table in a cycle of its own, when no shot reads the table.
-The lanes' register-bus port registers and table requests are not reset, and
-a table access that a lane holds is done during a core reset, when no shot
-reads the table. A table write that the master has sent therefore reaches
-every lane's table even when a core reset follows. The AXI slave notes that
-the master has taken its access, and answers such a write with OKAY when the
-core reset comes before the master's acknowledge. The lanes' register-bus
-port is thus the one port that takes a transfer on the edge on which a core
-reset takes effect, and only a table write acts on it then, since the table
-is the one store that a core reset does not clear. A request that a lane
-takes in reset gets no answer, as the master is in reset too.
+From release 1.4 the lanes' register-bus port registers and table requests are
+not reset, and a table access that a lane holds is done at once during a core
+reset, which stops every shot. A table write that the master has sent
+therefore reaches every lane's table even when a core reset follows. The AXI
+slave notes that the master has taken its access, and answers such a write
+with OKAY when the core reset comes before the master's acknowledge. The
+lanes' register-bus port is thus the one port that takes a transfer on the
+edge on which a core reset takes effect, and only a table write acts on it
+then, since the table is the one store that a core reset does not clear. A
+request that a lane takes in reset gets no answer, as the master is in reset
+too.
 
 Lane
 ~~~~
