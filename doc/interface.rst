@@ -223,8 +223,8 @@ Lane registers
 offset  name        type  reset       fields
 ======  ==========  ====  ==========  =====================================
 0x000   ID          RO    0x4C45434C  identifies the lane
-0x004   GRID        RW    12          3:0 G, clamped as in the density
-                                      partition
+0x004   GRID        RW    12          3:0 G, a value of bits 3:0 below 8
+                                      sets 8, above 14 sets 14
 0x008   SR_GAIN     RW    0           15:0 short-range gain, signed
 0x00C   STATUS      RO    0x2         0 active half (1 = B), 1 spare half
                                       free, 11:2 beats written to the shot
