@@ -207,9 +207,9 @@ configuration is no longer built, so its pending row was dropped.
 Not done
 --------
 
-- CI passed, 6 of 6 streams, in 3,780 s on a clone of a63eb00, while the
+- CI passed, 6 of 6 streams, in 3,780 s on a clone of a63eb00 while the
   clean ``make signoff``, the release runs and the checks of the working
-  build loaded the machine; it was not timed on an idle machine or on the CI
-  machine.
+  build loaded the machine, and in 361 s on a fresh clone of ef7c943 with
+  the machine otherwise idle. It was not timed on the CI machine.
 - The two control mutants of the density partition that survive have no
   test yet.
