@@ -365,8 +365,13 @@ cell locked. Timing is repaired on global routes with every old cell held
 untouched, so that only the new cells are sized and buffered, and only the
 nets on new or moved cells are routed again. The 15 limit flops are scan
 flops on the bias register's clock branch, stitched into the lane's chain 4,
-which grows to 454 flops. The lane's LEF is the same after the change, so the
-top's layout stays as it is and only its GDS takes the changed lane.
+which grows to 454 flops. The lane's LEF is the same after the change. From
+release 1.4 the ECO also carries the fix of table writes that a core reset
+meets, and the top has an ECO of its own by the same stage: the AXI slave's
+response flop and one new flop, a scan flop on the AXI clock's branch
+stitched into the top's chain 0 (125 flops), with every unchanged net held
+during repair and hold repaired on the extracted routes, as in the top's
+flow. The top keeps its outline, pins, partitions and clock tree.
 
 Running the flow
 ----------------

@@ -445,9 +445,10 @@ Late change
 After sign-off each edge's total bias was limited by a register that software
 loads through table entry 63 (the Ratonel-LEC specification, sections Lane and
 Late change). The change was made as an ECO on the routed lane, which keeps
-its outline, pins, macros, grid and clock tree, and the top's layout was not
-changed. Both states are handed off, and the chip's floorplan is the same for
-both.
+its outline, pins, macros, grid and clock tree. From release 1.4 the ECO also
+carries the fix of table writes that a core reset meets, and the top has a
+small ECO of its own, which keeps its outline, pins and clock tree. Both
+states are handed off, and the chip's floorplan is the same for both.
 
 ===========================  ===================  ===============================
 item                         before               after the late change
