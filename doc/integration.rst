@@ -95,7 +95,8 @@ load                               power     current   source
 =================================  ========  ========  ==============================
 whole workload run                 197.1 mW  281.6 mA  power check of the top's
                                                        sign-off run
-whole workload run, late change    197.3 mW  281.9 mA  the same after the late change
+whole workload run, late change    197.3 mW  281.8 mA  the same after the late change
+                                                       (run 15)
 full load, densest 3 us of the     270.2 mW  386.0 mA  idle-power check, load window
 workload                                               (cells 68.0 mW, memories
                                                        150.2 mW), and 52.0 mW for
@@ -111,8 +112,8 @@ The sign-off command adds the specification's memory powers (2.0 mW for each
 256x64, 1.5 mW for each 128x64 and 0.5 mW for each 64x28 memory, 52.0 mW in
 all) to the memories' Liberty power, and the idle-power check counts the
 memories by their Liberty power alone. Idle standard-cell power is 8.43% of
-the standard-cell power at full load, and 8.40% after the late change,
-against the specification's 15%. No dynamic or peak current has been
+the standard-cell power at full load, and 8.41% after the late change
+(run 15), against the specification's 15%. No dynamic or peak current has been
 analysed.
 
 The specification's static IR-drop limit is 3% of the supply on each rail. It
@@ -442,39 +443,51 @@ power and drop        TT          Memories by their typical view plus the
 Late change
 -----------
 
-After sign-off each edge's total bias was limited by a register that software
+After sign-off each edge's total bias is limited by a register that software
 loads through table entry 63 (the Ratonel-LEC specification, sections Lane and
-Late change). The change was made as an ECO on the routed lane, which keeps
-its outline, pins, macros, grid and clock tree. From release 1.4 the ECO also
-carries the fix of table writes that a core reset meets, and the top has a
-small ECO of its own, which keeps its outline, pins and clock tree. Both
-states are handed off, and the chip's floorplan is the same for both.
+Late change). The change is an ECO on the routed lane, which also carries the
+fix of table writes that a core reset meets (section Release 1.4) and keeps
+the lane's outline, pins, macros, grid and clock tree. For that fix the top
+has an ECO of its own, so the top's netlist, layout and GDS change too, while
+its outline, pins, partitions and clock tree stay. Both states are handed
+off, and the chip's floorplan is the same for both. The figures after the
+late change are from run 15, the sign-off run of release 1.4.
 
 ===========================  ===================  ===============================
 item                         before               after the late change
 ===========================  ===================  ===============================
 lane netlist                 no ``u_limit``       15 flops, ``u_limit.upper[6:0]``
                                                   and ``u_limit.lower[7:0]``
-lane placed cells            19,012               19,278 (429 added, 163
-                                                  removed, 12 moved)
-lane setup SS, hold FF       +58.0, +10.0 ps      +25.1, +7.2 ps
-lane power, workload run     38.10 mW             38.14 mW
-top setup SS, hold FF        +51.0, +3.2 ps       +52.6, +3.2 ps
+lane placed cells            19,012               19,267 (423 added, 168
+                                                  removed, 9 moved, 3.11%
+                                                  touched)
+lane setup SS, hold FF       +58.0, +10.0 ps      +52.4, +6.9 ps
+lane power, workload run     38.10 mW             38.13 mW
+top netlist                  no ``taken`` flop    flop ``u_axi_slave.taken``
+top placed cells             27,109               27,189 (81 added, 1 removed,
+                                                  0.30% touched)
+top setup SS, hold FF        +51.0, +3.2 ps       +52.5, +3.8 ps
 top power, workload run      197.1 mW             197.3 mW
 scan bits 22, 30, 38, 46     439 flops, inverted  454 flops, true
+scan bit 0 (``axi_clk``)     124 flops, true      125 flops, inverted
 write of TABLE[63]           entry only           entry, and bits 7:0 into the
                                                   limit
-lane LEF, top layout and     unchanged            unchanged
-top netlist
-block GDS                    unchanged lanes      changed lanes
+TABLE write met by a core    can leave the        done in all four lanes or in
+reset                        lanes' tables        none (*Ratonel-LEC interface
+                             unequal              reference*, Where requests
+                                                  meet)
+outline, pins and clock      as signed off        unchanged
+trees of the lane and the
+top, LEF abstracts
+block GDS                    as signed off        changed lanes and top cells
 ===========================  ===================  ===============================
 
 No register read tells the two states apart. The ID registers are the same,
 and a read of TABLE[63] returns the table entry in both. The states can be
 told apart in two ways:
 
-- By scan. The chain on scan bit 22 holds 439 flops and comes out inverted
-  before the late change, and holds 454 flops and comes out true after it.
+- By scan. The chains on scan bits 0 and 22 differ in length and polarity
+  between the states (table above).
 - By function. With the weights and SR_GAIN at 0, write a base of 16
   (1 AU) and a slope of 0 into the table entry of a test shot's width, write
   TABLE[63] with bits 7:0 at 0 and run a stripe that holds that shot alone.
@@ -494,11 +507,11 @@ its SHA-256 checksum.
 ===============  ======================  ========================================
 level            ``eco`` taken from      views
 ===============  ======================  ========================================
-``lec_top``      the top's database,     flat GDS with the partitions merged, LEF
-                 GDS merged with the     of the whole block (outline, pins, M9
-                 changed lane, Liberty   supply pins, obstructions), Liberty at
-                 against its views       SS, TT and FF, netlists with and without
-                                         supplies, SPEF for each corner, SDC for
+``lec_top``      the top's ECO           flat GDS with the partitions merged, LEF
+                 database, GDS merged    of the whole block (outline, pins, M9
+                 with the changed lane,  supply pins, obstructions), Liberty at
+                 Liberty against its     SS, TT and FF, netlists with and without
+                 views                   supplies, SPEF for each corner, SDC for
                                          each mode
 ``lec_lane``     the ECO's database      GDS, LEF, Liberty at SS, TT and FF,
                                          netlists, SPEF for each corner, SDC for
@@ -715,13 +728,11 @@ Both designs carry the fix:
 
 - the 1.0 GHz design after the late change takes it in its ECOs. The lane's
   ECO applies the limit patch and the fix together to release 1.0's routed
-  lane (423 cells added, 168 removed and 9 moved, 3.11% of 19,267), and the
-  top has an ECO of its own on release 1.0's routed top (81 cells added and
-  one removed, 0.30% of 27,189). Both keep their outlines, pins, partitions
-  and clock trees (the sign-off frozen check), so the abstracts are
-  release 1.0's; the masks of the lane and of the top's own cells differ.
-  The lane after the change has +52.4 ps of setup at SS and +6.9 ps of hold
-  at FF, the top +52.5 and +3.8 ps (run 15);
+  lane, and the top has an ECO of its own on release 1.0's routed top. Both
+  keep their outlines, pins, partitions and clock trees (the sign-off frozen
+  check), so the abstracts are release 1.0's, while the netlists, layouts and
+  GDS of the lane and the top change. Section Late change gives their cells,
+  timing and power;
 - the 1.1 GHz grade is laid out afresh from the three patches, so every mask
   of its lane and top differs from release 1.3's; the density partition's
   layout is release 1.2's. Its outline and signal pins are release 1.0's, as
