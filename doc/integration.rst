@@ -224,10 +224,14 @@ clk        539 of the top        438.2 ps  325.3 ps  263.1 ps  5.4 / 6.1 ps
 axi_clk    124 of the AXI slave  479.8 ps  347.1 ps  269.7 ps  0.7 / 0.8 ps
 =========  ====================  ========  ========  ========  ============
 
+After the late change ``clk``'s figures and port skews are the same, and
+``axi_clk``'s means are 480.1, 347.3 and 269.9 ps with a port skew of 0.8 ps
+at SS and at FF.
+
 The flat timing check measures the insertion delay from the clock ports to
 the register clock pins through both levels, midway between the early and
 late arrival. Its means for the top agree with the sign-off run's to within
-0.05 ps.
+0.05 ps. The table gives the design as signed off.
 
 ===========  ========  =========  ==========================  ==========================
 level        clock     registers  SS, min / mean / max (ps)   FF, min / mean / max (ps)
@@ -245,11 +249,20 @@ On average the partitions' boundary registers are clocked 6.2 to 13.4 ps
 earlier than the top's port registers at SS, and 11.0 to 14.2 ps earlier at
 FF. The largest difference between a boundary register and a top port
 register is 29.4 ps at SS and 26.4 ps at FF, both at ``u_lane3``. The worst
-clock slew at a register clock pin is 36.7 ps at SS and 23.5 ps at FF. The
-specification's 60 ps is judged at TT, where the sign-off runs found 27.4 ps
-at the top, 27.1 ps in the lane (36.3 ps after the late change) and 26.4 ps
-in the density partition. After the late change the lanes' means move by
-less than 0.3 ps.
+clock slew at a register clock pin is 36.7 ps at SS and 23.5 ps at FF.
+
+After the late change each lane has 3,529 registers and the top's
+``axi_clk`` 129. The lanes' means move later by 0.5 ps at SS and 0.3 ps at
+FF, and ``axi_clk``'s by 0.3 and 0.2 ps. The boundary registers then lead
+the top's port registers by 6.2 to 13.0 ps at SS and 11.0 to 13.9 ps at FF,
+the largest difference is 29.1 ps at SS and 26.2 ps at FF, again at
+``u_lane3``, and the worst clock slew at a register clock pin is 46.1 ps at
+SS and 31.2 ps at FF, at the lane's limit flops (``u_limit``).
+
+The specification's 60 ps of clock slew is judged at TT. The sign-off runs
+found 27.4 ps at the top, 27.1 ps in the lane and 26.4 ps in the density
+partition as signed off, and 35.9 ps in the lane after the late change, with
+the top's figure unchanged.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The chip's registers that drive or take a
@@ -335,31 +348,32 @@ Resets). ``out_ready`` is not registered at the lane boundary and drives the
 load enables of the lane's output stage in the same cycle, inside its 400 ps
 budget.
 
-The worst port paths of the top's sign-off run show the margin left for the
-chip's clock offset. The input hold row comes from the run's table of
-endpoint slacks, because the run's worst hold path at FF lies inside the top.
+The worst port paths of the top's sign-off runs show the margin left for the
+chip's clock offset. The table holds the worst path of each check in either
+state, and the worst functional and AXI inputs. The input hold rows come from
+the runs' tables of endpoint slacks, because each run's worst hold path at FF
+lies inside the top.
 
-============  ======  =========  ==================================================
-check         corner  slack      path
-============  ======  =========  ==================================================
-input setup   SS      +51.0 ps   ``scan_in[24]`` to ``u_lane0/scan_in[6]``
-output setup  SS      +105.4 ps  ``u_lane0/scan_out[0]`` to ``scan_out[18]``
-input hold    FF      +6.3 ps    ``pass2_data[206]`` to ``u_ingress.skid_data[206]``
-output hold   FF      +62.2 ps   ``u_axi_slave.s_axi_rresp[1]`` to ``s_axi_rresp[1]``
-============  ======  =========  ==================================================
-
-The worst functional input is ``pass2_valid`` at +52.6 ps of setup, and the
-AXI inputs hold by +6.4 ps at FF (``s_axi_wdata[5]``). After the late change
-the worst input setup is that of ``pass2_valid``, the worst output setup is
-+105.2 ps and the hold rows are unchanged.
+============  ======  ==========  ============  ========================================================
+check         corner  as signed   after the     path
+                      off         late change
+============  ======  ==========  ============  ========================================================
+input setup   SS      +51.0 ps    +52.8 ps      ``scan_in[24]`` to ``u_lane0/scan_in[6]``
+input setup   SS      +52.6 ps    +52.5 ps      ``pass2_valid`` to ``u_ingress.skid_data[45]``
+output setup  SS      +105.4 ps   +104.9 ps     ``u_lane0/scan_out[0]`` to ``scan_out[18]``
+input hold    FF      +6.3 ps     +6.3 ps       ``pass2_data[206]`` to ``u_ingress.skid_data[206]``
+input hold    FF      +6.4 ps     +6.5 ps       ``s_axi_wdata[5]`` to ``u_axi_slave.request_wdata[5]``
+input hold    FF      +6.5 ps     +6.3 ps       ``s_axi_wdata[26]`` to ``u_axi_slave.request_wdata[26]``
+output hold   FF      +62.2 ps    +62.3 ps      ``u_axi_slave.s_axi_rresp[1]`` to ``s_axi_rresp[1]``
+============  ======  ==========  ============  ========================================================
 
 Flat timing through both levels, with the netlists and parasitics of all
 levels read together, meets setup by +29.2 ps at SS in ``func`` and hold by
-+2.6 ps at FF in both modes, and by +24.5 ps and +2.6 ps after the late
-change (the project's flat timing check). Its thinnest hold path runs from
-the density partition's map output (``u_density/u_broadcast.map_data[127]``)
-into the top's ``u_broadcast.first_data[127]``, which the top's sign-off run,
-through the partition's Liberty view, puts at +3.8 ps. The check counts the
++2.6 ps at FF in both modes, before and after the late change (the project's
+flat timing check). Its thinnest hold path runs from the density partition's
+map output (``u_density/u_broadcast.map_data[127]``) into the top's
+``u_broadcast.first_data[127]``, which the top's sign-off runs, through the
+partition's Liberty view, put at +3.8 ps. The check counts the
 port budgets from the top's mean clock arrival as the sign-off run gives it,
 so its port paths at the top and the density partition do not move with the
 late change.
@@ -372,7 +386,9 @@ The block has 50 scan chains, one for each bit of ``scan_in`` and
 clock gate. A chain stays inside one partition and one clock domain, and the
 reset synchronizers are in no chain. The scan check of the sign-off run
 shifted each chain in simulation and found these lengths and polarities,
-which the chain reports of the layouts match.
+which the chain reports of the layouts match. The table gives the design as
+signed off. The late change lengthens chain 0 and chains 8k+22, and the table
+in section Late change gives their lengths and polarities after it.
 
 ===================  ==========  ========  =====================  ==========
 scan bits            owner       clock     flops                  output
@@ -385,8 +401,7 @@ scan bits            owner       clock     flops                  output
 8k+18 to 8k+20,      lane k      clk       439                    inverted
 8k+23, 8k+24
 8k+21, 8k+25         lane k      clk       440                    true
-8k+22                lane k      clk       439 (454 after the     inverted
-                                           late change)           (true)
+8k+22                lane k      clk       439                    inverted
 ===================  ==========  ========  =====================  ==========
 
 A scan flop drives its chain from an inverted output, and a chain of odd
