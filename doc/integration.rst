@@ -214,7 +214,7 @@ routing). The arrivals below are the means over the top's registers of each
 clock, from which the port budgets count. The port skew is the largest
 distance of a port register from that mean, against the specification's 5%
 of the period (50 ps on ``clk``, 100 ps on ``axi_clk``). Both come from the
-clock check of the top's sign-off run.
+clock checks of the top's sign-off runs.
 
 =========  ====================  ========  ========  ========  ============
 clock      port registers        SS        TT        FF        port skew,
